@@ -1,0 +1,21 @@
+// Query buffer SRAM wrapper
+
+module sram_64x256 (
+  input  wire         clk,
+  input  wire         ce,
+  input  wire         we,
+  input  wire [5:0]   addr,
+  input  wire [255:0] wdata,
+  output wire [255:0] rdata
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
