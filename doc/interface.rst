@@ -410,31 +410,37 @@ lands in the core. A bit that is set and cleared in the same cycle ends set.
 
 The core sends its sticky byte to the ring whenever the byte differs from the
 last one sent and no status transfer is in flight. The ring's copy follows a
-change of the core's byte within 10 ``ring_clk`` cycles.
+change of the core's byte within 13 ``ring_clk`` cycles.
 
 
 Configuration ring
 ------------------
 
-The ring is a 32-bit chain on ``ring_clk``. At each rising ``ring_clk`` edge
-the following applies.
+The ring is a 32-bit chain on ``ring_clk``. The ring registers
+``ring_shift`` and ``ring_update`` at each rising ``ring_clk`` edge and acts on
+them at the next edge.
 
-- With ``ring_shift`` = 1 the chain shifts, ``chain <= {ring_din,
-  chain[31:1]}``. ``ring_update`` is ignored at that edge.
-- With ``ring_update`` = 1 and ``ring_shift`` = 0 the configuration register
-  takes ``chain[16:0]``, a configuration transfer to the core starts, and
-  ``chain[31:24]`` captures the ring's copy of the status byte.
-  ``chain[23:0]`` keeps its value.
-- With both at 0 the chain holds.
+- If ``ring_shift`` is sampled 1 at edge ``P``, the chain shifts at edge
+  ``P+1``, ``chain <= {ring_din, chain[31:1]}``, taking ``ring_din`` as it is
+  sampled at ``P+1``. ``ring_update`` sampled at ``P`` is then ignored.
+- If ``ring_update`` is sampled 1 and ``ring_shift`` 0 at edge ``U``, then at
+  edge ``U+1`` the configuration register takes ``chain[16:0]``, a
+  configuration transfer to the core starts, and ``chain[31:24]`` captures the
+  ring's copy of the status byte. ``chain[23:0]`` keeps its value.
+- Otherwise the chain holds.
 
-``ring_dout`` shows ``chain[0]``, which is a flop, so the units of a daisy
-chain are 32 bits each. To write the configuration, shift in 32 bits with bit
-0 first and then give one edge with ``ring_update`` = 1. To read the status,
-give an update. ``ring_dout`` then shows bit 0 of the chain, and after the
-``k``-th following shift edge it shows bit ``k``. The next configuration can be
-shifted in while the status is shifted out. An update always loads the
-configuration register, so shift in the configuration that you want to keep
-before an update that only reads the status.
+To shift in ``N`` bits, hold ``ring_shift`` at 1 for the edges ``P`` to
+``P+N-1`` and present bit ``k`` of the new contents on ``ring_din`` at edge
+``P+1+k``. ``ring_dout`` is ``chain[0]`` itself, so the next unit of a daisy
+chain, which shares ``ring_shift``, takes it at the same edges, and every unit
+is 32 bits long. To write the configuration, shift in 32 bits with bit 0 first
+and then give one edge with ``ring_update`` = 1. ``ring_update`` may be raised
+at the edge right after the last ``ring_shift`` edge. To read the status, give
+an update. ``ring_dout`` then shows bit 0 of the chain, and after the ``k``-th
+following shift it shows bit ``k``. The next configuration can be shifted in
+while the status is shifted out. An update always loads the configuration
+register, so shift in the configuration that you want to keep before an update
+that only reads the status.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +477,9 @@ before an update that only reads the status.
 A clear is sent once for each update that writes ``status_clear`` as 1. A
 refresh after a core reset does not repeat it.
 
-A configuration transfer lands in the core within 3 ``ring_clk`` cycles after
-the update edge when no transfer is in flight and the core is not in reset.
+A configuration transfer lands in the core within 2 ``ring_clk`` cycles and 4
+``clk`` cycles after the edge that samples the update, when no transfer is in
+flight and the core is not in reset.
 Updates at least 8 ``ring_clk`` cycles apart each land. An update that comes
 while a transfer is in flight still loads the configuration register at once,
 and the register is sent when the handshake is idle again. Closer updates may
@@ -492,7 +499,8 @@ Resets
 ------
 
 Both clocks must run during their resets. A reset of one domain alone leaves
-the other domain running.
+the other domain running. At power-up, assert ``ring_rst_n`` no later than
+``rst_n``, with ``ring_clk`` running.
 
 Core reset
 ~~~~~~~~~~
@@ -508,9 +516,13 @@ their valid is 0.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles. Let ``H`` be the first
 edge at which it is sampled high. The core leaves reset at edge ``H+2`` and
-asks the ring for a fresh copy of the configuration. It keeps ``proj_ready``
-and ``cache_rd_ready`` at 0 until that copy has landed, which happens within
-16 ``ring_clk`` cycles after ``rst_n`` and ``ring_rst_n`` are both high. An
+asks the ring for a fresh copy of the configuration. For 63 cycles after it leaves reset the
+core starts no crossing, so that a transfer cut short by the reset has settled
+on the ring side. It keeps ``proj_ready`` and ``cache_rd_ready`` at 0 until
+that copy has landed, which happens within 70 ``clk`` cycles and 12
+``ring_clk`` cycles (about 190 ns) after ``rst_n`` and ``ring_rst_n`` are both
+high. The core repeats its request until a configuration lands, so a ring
+reset during the request only delays it. An
 access in the first cycle after the reset ends is therefore held until the
 readies rise.
 
@@ -535,8 +547,8 @@ Let ``E`` be the first rising ``ring_clk`` edge at which ``ring_rst_n`` is
 sampled low. The reset takes effect at edge ``E+2``, and a shift or update at
 ``E`` or ``E+1`` is lost, except that a configuration transfer that it started
 still lands whole or not at all. ``ring_rst_n`` must stay low for at least 4
-``ring_clk`` cycles. The ring obeys ``ring_shift`` and ``ring_update`` from the
-second edge after ``ring_rst_n`` is first sampled high.
+``ring_clk`` cycles. The ring samples ``ring_shift`` and ``ring_update`` from the
+third edge at which ``ring_rst_n`` is sampled high.
 
 .. list-table::
    :header-rows: 1
