@@ -1,0 +1,70 @@
+{
+  "top": "agu_tile",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/tile_row.v",
+    "rtl/tile_qscale.v",
+    "rtl/tile_epilogue.v",
+    "rtl/tile_drain.v",
+    "rtl/agu_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "agu_tb",
+    "files": [
+      "rtl/cdc_sync.v",
+      "rtl/reset_sync.v",
+      "rtl/sram_64x256.v",
+      "rtl/sram_128x64.v",
+      "rtl/regfile_128x64.v",
+      "rtl/ring_chain.v",
+      "rtl/ring_core_port.v",
+      "rtl/ring.v",
+      "rtl/proj_ingest.v",
+      "rtl/align.v",
+      "rtl/fwht.v",
+      "rtl/quant.v",
+      "rtl/cache_wr.v",
+      "rtl/rotation.v",
+      "rtl/qbuf_write.v",
+      "rtl/cache_rd.v",
+      "rtl/key_turn.v",
+      "rtl/key_scale.v",
+      "rtl/sched.v",
+      "rtl/query_fetch.v",
+      "rtl/col_repeat.v",
+      "rtl/score_out.v",
+      "rtl/agu.v",
+      "tb/agu_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=keyrate +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=4",
+      "+test=both_resets +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=arith",
+      "+test=framing +seed=7",
+      "+test=early_queries",
+      "+test=config +seed=8",
+      "+test=random +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/agu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/platform.tcl", "sdc": ["constraints/agu_tile_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
