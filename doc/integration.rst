@@ -90,7 +90,7 @@ boundary.
      - west
      - 4 ns each way against ``ring_clk``
    * - scan
-     - ``scan_en``, ``scan_in[59:0]``, ``scan_out[59:0]``
+     - ``scan_en``, ``scan_in[63:0]``, ``scan_out[63:0]``
      - west
      - used in the ``shift`` mode only
 

@@ -162,12 +162,12 @@ Ports
      - scan shift enable, 0 in functional operation
    * - ``scan_in``
      - in
-     - 60
+     - 64
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 60
+     - 64
      -
      - scan chain outputs
 
@@ -708,10 +708,10 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - 47:0
      - ``clk``
      - tile chains, tile ``k`` on bits ``6k+5`` to ``6k``
-   * - 58:48
+   * - 62:48
      - ``clk``
-     - top chains, 11
-   * - 59
+     - top chains, 15
+   * - 63
      - ``ring_clk``
      - ring chain
 

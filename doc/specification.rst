@@ -331,13 +331,13 @@ chains are stitched after synthesis.
        4,096 flops, and operand, scale and epilogue registers add a few
        hundred.
    * - top (``clk``)
-     - 11
-     - ``scan_in[58:48]``
-     - room for 13,200 flops, half as much again as the 9,000 flops estimated
-       for the top.
+     - 15
+     - ``scan_in[62:48]``
+     - room for 18,000 flops. The first synthesis of the top gave about
+       16,900 ``clk`` flops, nearly twice the 9,000 of the first estimate.
    * - ring (``ring_clk``)
      - 1
-     - ``scan_in[59]``
+     - ``scan_in[63]``
      - the chain, configuration, status and handshake registers, under 100
        flops.
 

@@ -37,9 +37,9 @@ module agu (
   input  wire         scan_en,
   // The top's own chains are stitched after synthesis.
   // verilator lint_off UNUSEDSIGNAL
-  input  wire [59:0]  scan_in,
+  input  wire [63:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output wire [59:0]  scan_out
+  output wire [63:0]  scan_out
 );
 
   // Synchronize the core reset
@@ -622,7 +622,7 @@ module agu (
     .score_sat   (tile_sat[7])
   );
 
-  assign scan_out[59:48] = 12'd0;
+  assign scan_out[63:48] = 16'd0;
 
   // Score buffer and stream
   wire [1:0]  score_ce;
