@@ -7,6 +7,25 @@ synth = "build/agu_tile/1_synth.v"
 odb = "build/agu_tile/6_final.odb"
 gds = "build/agu_tile/6_final.gds"
 
+# Port budgets of the tile, which sits inside the top: an input comes from a top
+# register through one repeater and the channel, and an output goes to a top
+# register beside the tile. Each side gets 40% of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.3772]
+output_ns = [0.0, 0.3772]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/agu_tile_func.sdc"]

@@ -1,0 +1,334 @@
+# Ibanda-AGU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+# Tools
+override THREADS := 8
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+YOSYS := yosys
+OPENROAD := openroad
+OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+TIMER := /usr/bin/time -f "%e s, %M kB"
+
+# Kit
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point at the OpenROAD flow scripts' flow folder)
+endif
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := build/kit
+KIT_VTS := LVT RVT SLVT
+KIT_CORNERS := SS FF TT
+KIT_LIBS := $(foreach vt,$(KIT_VTS),$(foreach corner,$(KIT_CORNERS), \
+  $(KIT_DIR)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
+  $(KIT_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+  $(KIT_DIR)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
+  $(KIT_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
+
+# Unpack the kit's Liberty files
+$(KIT_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.tmp && mv $@.tmp $@
+
+.PHONY: kit
+kit: $(KIT_LIBS)
+
+# Content stamps
+# A fresh checkout gives every file a new date, so dates say nothing about
+# content. Each stage instead depends on a stamp that holds the SHA-256 of
+# every input and the stage's settings, and the stamp is rewritten only when
+# that content changes.
+FORCE:
+.PHONY: FORCE
+
+# $(call restamp,STAMP,FILES,SETTINGS)
+# A missing input file leaves its error message in the hash, so the stage
+# runs and reports it.
+define restamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) 2>&1 || true; echo 'settings: $(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "make: inputs of $(notdir $(1)) changed"; fi
+endef
+
+# Shared inputs of every OpenROAD stage
+PLATFORM_TCL := flow/platform.tcl
+
+# ---------------------------------------------------------------------------
+# Array tile (agu_tile)
+# ---------------------------------------------------------------------------
+
+TILE := agu_tile
+TILE_DIR := build/$(TILE)
+TILE_STAMPS := $(TILE_DIR)/stamps
+TILE_RTL_DIRS := rtl
+TILE_PERIOD_PS := 943
+TILE_KEEP_SIZE := 0
+TILE_SDC := constraints/agu_tile_func.sdc
+TILE_SDC_FILES := $(TILE_SDC) constraints/agu_tile_common.tcl
+TILE_ENV := DESIGN=$(TILE) RESULT_DIR=$(TILE_DIR) THREADS=$(THREADS)
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-check tile-check-fails
+tile-synth: $(TILE_DIR)/1_synth.v
+tile-floorplan: $(TILE_DIR)/2_floorplan.odb
+tile-pdn: $(TILE_DIR)/3_pdn.odb
+tile-gpl: $(TILE_DIR)/4_1_global.odb
+tile-place: $(TILE_DIR)/4_place.odb $(TILE_DIR)/4_place.png
+
+# Synthesis
+# The RTL files are those that the last synthesis read (listed in
+# 1_synth.sources) and the top file; the list is refreshed after each run.
+TILE_SYNTH_FILES = $$(cat $(TILE_DIR)/1_synth.sources 2>/dev/null) \
+  $(firstword $(TILE_RTL_DIRS))/$(TILE).v flow/synth.tcl $(PLATFORM_TCL)
+TILE_SYNTH_SETTINGS := $(TILE_RTL_DIRS) $(TILE_PERIOD_PS) $(TILE_KEEP_SIZE) $(PLATFORM_DIR)
+
+$(TILE_STAMPS)/synth: FORCE
+	$(call restamp,$@,$(TILE_SYNTH_FILES),$(TILE_SYNTH_SETTINGS))
+
+$(TILE_DIR)/1_synth.v: $(TILE_STAMPS)/synth | $(KIT_LIBS)
+	@echo "make: synthesis of $(TILE)"
+	$(TILE_ENV) CLOCK_PERIOD=$(TILE_PERIOD_PS) SYNTH_KEEP_SIZE=$(TILE_KEEP_SIZE) \
+	  RTL_DIRS="$(TILE_RTL_DIRS)" $(TIMER) $(YOSYS) -q -l $(TILE_DIR)/1_synth.log -c flow/synth.tcl
+	$(call restamp,$<,$(TILE_SYNTH_FILES),$(TILE_SYNTH_SETTINGS))
+	@touch $@
+
+# Floorplan
+$(TILE_STAMPS)/floorplan: $(TILE_DIR)/1_synth.v FORCE
+	$(call restamp,$@,$< flow/tile_floorplan.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TILE_DIR)/2_1_floorplan.odb: $(TILE_STAMPS)/floorplan | $(KIT_LIBS)
+	@echo "make: floorplan of $(TILE)"
+	$(TILE_ENV) $(TIMER) $(OPENROAD_RUN) flow/tile_floorplan.tcl 2>&1 | tee $(TILE_DIR)/2_1_floorplan.log
+
+# Scan flop swap
+$(TILE_STAMPS)/scan: $(TILE_DIR)/2_1_floorplan.odb FORCE
+	$(call restamp,$@,$< flow/scan_replace.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TILE_DIR)/2_floorplan.odb: $(TILE_STAMPS)/scan
+	@echo "make: scan flops of $(TILE)"
+	$(TILE_ENV) DB_IN=$(TILE_DIR)/2_1_floorplan.odb DB_OUT=$@ \
+	  $(TIMER) $(OPENROAD_RUN) flow/scan_replace.tcl 2>&1 | tee $(TILE_DIR)/2_2_scan.log
+
+# Power grid
+$(TILE_STAMPS)/pdn: $(TILE_DIR)/2_floorplan.odb FORCE
+	$(call restamp,$@,$< flow/tile_pdn.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TILE_DIR)/3_pdn.odb: $(TILE_STAMPS)/pdn
+	@echo "make: power grid of $(TILE)"
+	$(TILE_ENV) $(TIMER) $(OPENROAD_RUN) flow/tile_pdn.tcl 2>&1 | tee $(TILE_DIR)/3_pdn.log
+
+# Global placement
+# This stage stops on an unconstrained endpoint, a constraint that matches
+# nothing, or a cell off the supply, so CI can run the tile this far.
+$(TILE_STAMPS)/global: $(TILE_DIR)/3_pdn.odb FORCE
+	$(call restamp,$@,$< flow/place.tcl $(TILE_SDC_FILES) $(PLATFORM_TCL),$(TILE_SDC) $(PLATFORM_DIR))
+
+$(TILE_DIR)/4_1_global.odb: $(TILE_STAMPS)/global | $(KIT_LIBS)
+	@echo "make: global placement of $(TILE)"
+	$(TILE_ENV) PLACE_STEP=global SDC=$(TILE_SDC) \
+	  $(TIMER) $(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(TILE_DIR)/4_1_global.log
+
+# Repair and detailed placement
+$(TILE_STAMPS)/place: $(TILE_DIR)/4_1_global.odb FORCE
+	$(call restamp,$@,$< flow/place.tcl $(TILE_SDC_FILES) $(PLATFORM_TCL),$(TILE_SDC) $(PLATFORM_DIR))
+
+$(TILE_DIR)/4_place.odb: $(TILE_STAMPS)/place | $(KIT_LIBS)
+	@echo "make: detailed placement of $(TILE)"
+	$(TILE_ENV) PLACE_STEP=detail SDC=$(TILE_SDC) \
+	  $(TIMER) $(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(TILE_DIR)/4_place.log
+
+# Layout picture
+$(TILE_STAMPS)/image: $(TILE_DIR)/4_place.odb FORCE
+	$(call restamp,$@,$< flow/layout_image.tcl,)
+
+$(TILE_DIR)/4_place.png: $(TILE_STAMPS)/image
+	DB_IN=$(TILE_DIR)/4_place.odb IMAGE=$@ $(OPENROAD_RUN) flow/layout_image.tcl
+
+# Floorplan and scan check
+tile-check: $(TILE_DIR)/4_place.odb
+	CHECK_DB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Show the check failing on two bad inputs: a tighter utilization limit and
+# a copy of the placed tile with one pin moved to the west edge.
+tile-check-fails: $(TILE_DIR)/4_place.odb
+	@echo "make: checking with a 40% utilization limit, which must fail"
+	CHECK_DB=$< CHECK_MAX_UTILIZATION=0.40 $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	  > $(TILE_DIR)/check_tight.log 2>&1; test $$? -eq 1
+	grep "check: FAIL utilization" $(TILE_DIR)/check_tight.log
+	@echo "make: checking with col_valid moved to the west edge, which must fail"
+	printf '%s\n' 'read_db $<' \
+	  'place_pin -pin_name col_valid -layer M4 -location {0.096 40.044} -pin_size {0.192 0.024}' \
+	  'write_db $(TILE_DIR)/check_moved_pin.odb' > $(TILE_DIR)/check_moved_pin.tcl
+	$(OPENROAD_RUN) $(TILE_DIR)/check_moved_pin.tcl > /dev/null
+	CHECK_DB=$(TILE_DIR)/check_moved_pin.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	  > $(TILE_DIR)/check_moved_pin.log 2>&1; test $$? -eq 1
+	grep "check: FAIL pins" $(TILE_DIR)/check_moved_pin.log
+	@echo "make: the check failed on both bad inputs"
+
+# ---------------------------------------------------------------------------
+# Top level (agu)
+# ---------------------------------------------------------------------------
+
+TOP := agu
+TOP_DIR := build/$(TOP)
+TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_PERIOD_PS := 943
+TOP_SDC := constraints/agu_func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/agu_shift.sdc constraints/agu_common.tcl
+TOP_ENV := DESIGN=$(TOP) RESULT_DIR=$(TOP_DIR) THREADS=$(THREADS)
+
+.PHONY: tile-views top-synth top-floorplan top-pdn top-gpl top-place top-image top-check-m7 top-check-m7-fails
+
+# Tile views
+# The abstract and the timing views come from the tile's latest database,
+# the placed one until the routed tile exists. Each timing view is written
+# in a session of its own corner. The shift-mode SDC is used because it
+# leaves scan_en free: the views then keep the scan arcs, which the top's
+# shift mode times, besides every functional arc.
+TILE_VIEW_DB ?= $(TILE_DIR)/4_place.odb
+TILE_VIEW_SDC := constraints/agu_tile_shift.sdc
+TILE_VIEW_DIR := $(TOP_DIR)/tile
+TILE_LEF := $(TILE_VIEW_DIR)/$(TILE).lef
+TILE_VIEW_CORNERS := slow fast typical
+TILE_LIBS := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
+TILE_VIEW_ENV := DESIGN=$(TILE) RESULT_DIR=$(TILE_VIEW_DIR) DB_IN=$(TILE_VIEW_DB) SDC=$(TILE_VIEW_SDC)
+tile-views: $(TILE_LEF) $(TILE_LIBS)
+
+$(TOP_STAMPS)/tile_views: $(TILE_VIEW_DB) FORCE
+	$(call restamp,$@,$< flow/tile_abstract.tcl $(TILE_VIEW_SDC) constraints/agu_tile_common.tcl $(PLATFORM_TCL),$(TILE_VIEW_DB) $(PLATFORM_DIR))
+
+$(TILE_LEF): $(TOP_STAMPS)/tile_views
+	@mkdir -p $(@D)
+	$(TILE_VIEW_ENV) VIEW=lef $(OPENROAD_RUN) flow/tile_abstract.tcl
+
+$(TILE_VIEW_DIR)/$(TILE)_%.lib: $(TOP_STAMPS)/tile_views | $(KIT_LIBS)
+	@mkdir -p $(@D)
+	$(TILE_VIEW_ENV) VIEW=$* $(OPENROAD_RUN) flow/tile_abstract.tcl
+
+# Macro views
+SRAM_MASTERS := fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64
+SRAM_LEFS := $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SRAM_LIBS := $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+TOP_MACRO_ENV = MACRO_LEFS="$(SRAM_LEFS) $(TILE_LEF)" \
+  MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_slow.lib" \
+  MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_fast.lib" \
+  MACRO_LIBS_TYPICAL="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_typical.lib"
+
+# Synthesis
+# The tile and the SRAMs stay black boxes. The SRAMs come in as Liberty
+# cells and the tile as its RTL interface, and the RTL folder is read
+# through a run-time copy of links that leaves out the tile's own file, so
+# that the elaborator cannot find its body.
+TOP_RTL_DIR := $(TOP_DIR)/rtl
+TOP_SYNTH_FILES = $$(cat $(TOP_DIR)/1_synth.sources 2>/dev/null) \
+  rtl/$(TOP).v rtl/$(TILE).v flow/synth.tcl $(PLATFORM_TCL)
+TOP_SYNTH_SETTINGS := $(TOP_PERIOD_PS) $(SRAM_MASTERS) $(PLATFORM_DIR)
+
+top-synth: $(TOP_DIR)/1_synth.v
+
+$(TOP_STAMPS)/synth: FORCE
+	$(call restamp,$@,$(TOP_SYNTH_FILES),$(TOP_SYNTH_SETTINGS))
+
+$(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/synth | $(KIT_LIBS)
+	@echo "make: synthesis of $(TOP)"
+	rm -rf $(TOP_RTL_DIR) && mkdir -p $(TOP_RTL_DIR)
+	for file in rtl/*.v; do \
+	  if [ $$file != rtl/$(TILE).v ]; then ln -s $(CURDIR)/$$file $(TOP_RTL_DIR)/; fi; \
+	done
+	$(TOP_ENV) CLOCK_PERIOD=$(TOP_PERIOD_PS) SYNTH_KEEP_SIZE=0 RTL_DIRS=$(TOP_RTL_DIR) \
+	  $(TIMER) $(YOSYS) -q -l $(TOP_DIR)/1_synth.log \
+	  -p "read_liberty -lib $(SRAM_LIBS); read_verilog -lib rtl/$(TILE).v; tcl flow/synth.tcl"
+	$(call restamp,$<,$(TOP_SYNTH_FILES),$(TOP_SYNTH_SETTINGS))
+	@touch $@
+
+# Floorplan, macros, pins and taps
+TOP_FLOORPLAN_FILES := flow/top_floorplan.tcl flow/top_pins.tcl $(PLATFORM_TCL)
+
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+
+$(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v $(TILE_LEF) $(TILE_VIEW_DIR)/$(TILE)_slow.lib FORCE
+	$(call restamp,$@,$(TOP_DIR)/1_synth.v $(TILE_LEF) $(TOP_FLOORPLAN_FILES),$(SRAM_MASTERS) $(PLATFORM_DIR))
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan | $(KIT_LIBS)
+	@echo "make: floorplan of $(TOP)"
+	$(TOP_ENV) $(TOP_MACRO_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_floorplan.tcl 2>&1 | tee $(TOP_DIR)/2_1_floorplan.log
+
+# Scan flop swap
+$(TOP_STAMPS)/scan: $(TOP_DIR)/2_1_floorplan.odb FORCE
+	$(call restamp,$@,$< flow/scan_replace.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/scan
+	@echo "make: scan flops of $(TOP)"
+	$(TOP_ENV) DB_IN=$(TOP_DIR)/2_1_floorplan.odb DB_OUT=$@ \
+	  $(TIMER) $(OPENROAD_RUN) flow/scan_replace.tcl 2>&1 | tee $(TOP_DIR)/2_2_scan.log
+
+# Power grid
+top-pdn: $(TOP_DIR)/3_pdn.odb
+
+$(TOP_STAMPS)/pdn: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call restamp,$@,$< flow/top_pdn.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_STAMPS)/pdn
+	@echo "make: power grid of $(TOP)"
+	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_pdn.tcl 2>&1 | tee $(TOP_DIR)/3_pdn.log
+
+# Global placement
+# The macros' timing views and the top's routing layers reach place.tcl
+# through MACRO_LIBS_<CORNER> and MAX_ROUTE_LAYER.
+TOP_PLACE_ENV = $(TOP_ENV) $(TOP_MACRO_ENV) MAX_ROUTE_LAYER=M7 SDC=$(TOP_SDC)
+
+top-gpl: $(TOP_DIR)/4_1_global.odb
+
+$(TOP_STAMPS)/global: $(TOP_DIR)/3_pdn.odb $(TILE_LIBS) FORCE
+	$(call restamp,$@,$< $(TILE_LIBS) flow/place.tcl $(TOP_SDC_FILES) $(PLATFORM_TCL),$(TOP_SDC) $(PLATFORM_DIR))
+
+$(TOP_DIR)/4_1_global.odb: $(TOP_STAMPS)/global | $(KIT_LIBS)
+	@echo "make: global placement of $(TOP)"
+	$(TOP_PLACE_ENV) PLACE_STEP=global $(TIMER) $(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(TOP_DIR)/4_1_global.log
+
+# Repair and detailed placement
+top-place: $(TOP_DIR)/4_place.odb
+
+$(TOP_STAMPS)/place: $(TOP_DIR)/4_1_global.odb FORCE
+	$(call restamp,$@,$< $(TILE_LIBS) flow/place.tcl $(TOP_SDC_FILES) $(PLATFORM_TCL),$(TOP_SDC) $(PLATFORM_DIR))
+
+$(TOP_DIR)/4_place.odb: $(TOP_STAMPS)/place | $(KIT_LIBS)
+	@echo "make: detailed placement of $(TOP)"
+	$(TOP_PLACE_ENV) PLACE_STEP=detail $(TIMER) $(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(TOP_DIR)/4_place.log
+
+# Placement picture
+top-image: $(TOP_DIR)/3_place.png
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/4_place.odb flow/layout_image.tcl
+	DB_IN=$< IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -gui flow/layout_image.tcl
+
+# Reserved M7 tracks
+# The check reads any stage of the top (TOP_M7_DB) and lists every M7
+# shape in m7_shapes.txt. Its proof plants a VDD stripe on reserved track
+# 90 (x = 5.776 um) in a copy of the grid and must see the check fail there.
+TOP_M7_DB ?= $(TOP_DIR)/4_place.odb
+
+top-check-m7: $(TOP_M7_DB)
+	$(OPENROAD_RUN) -python scripts/check_reserved_m7.py $< $(TOP_DIR)/m7_shapes.txt
+
+top-check-m7-fails: $(TOP_DIR)/3_pdn.odb
+	printf '%s\n' 'read_db $<' \
+	  'set wire [odb::dbSWire_create [[ord::get_db_block] findNet VDD] ROUTED]' \
+	  'odb::dbSBox_create $$wire [[ord::get_db_tech] findLayer M7] 5760 1000 5792 100000 STRIPE' \
+	  'write_db $(TOP_DIR)/m7_planted.odb' > $(TOP_DIR)/m7_plant.tcl
+	$(OPENROAD_RUN) $(TOP_DIR)/m7_plant.tcl
+	$(OPENROAD_RUN) -python scripts/check_reserved_m7.py $(TOP_DIR)/m7_planted.odb \
+	  > $(TOP_DIR)/m7_planted.log 2>&1; status=$$?; cat $(TOP_DIR)/m7_planted.log; \
+	  test $$status -ne 0 && grep -q "special wire VDD (5.760 1.000) (5.792 100.000) on the reserved line at x = 5.776" $(TOP_DIR)/m7_planted.log
+	@echo "make: the reserved-track check failed on the planted stripe, as it must"
+
+# ---------------------------------------------------------------------------
+
+.PHONY: all clean-tile
+all: tile-place
+
+clean-tile:
+	rm -rf $(TILE_DIR)
