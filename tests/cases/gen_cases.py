@@ -185,6 +185,12 @@ def arith_edges(generator):
     first = tie_elements([0x46D0, 0x4500, 0x4690, 0x4620])
     second = tie_elements([0x4660, 0x45C0, 0x4660, 0x46B0])
     edges.extend([first, negate(first), second, negate(second)])
+
+    # round amax/7 where only its remainder decides the scale's last bit
+    for large, small, last in ((16, 11, 0x3A38), (16, 39, 0x3B1E), (16, 67, 0x3B87), (16, 95, 0x3BBF),
+                               (18, 8, 0x3A09), (18, 36, 0x3B13), (18, 64, 0x3B82), (18, 92, 0x3BBA)):
+        elements = [0x3FFF] * large + [0x3C7F] * small + [last]
+        edges.append(elements + [0] * (model.LANES - len(elements)))
     return edges
 
 
