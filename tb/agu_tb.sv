@@ -1654,11 +1654,11 @@ module agu_tb;
     load_cases();
     clock_enable = 1'b1;
 
-    // Both resets at their minimum lengths
-    fork
-      core_reset_release(16);
-      ring_reset_release(4);
-    join
+    // Release the ring at its minimum length, then the core. Verilator's split
+    // functions lose a fork's join state in this initial block, so the two run in
+    // turn here; test=both_resets releases them together at their minimum lengths.
+    ring_reset_release(4);
+    core_reset_release(16);
     xcheck_on = 1'b1;
     ring_xcheck_on = 1'b1;
     wait_ready();
