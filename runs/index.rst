@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty. A dash means the
+stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `tile_place_01 <tile_place_01/record.rst>`_
+     - agu_tile
+     - detailed placement
+     - 0 (+4.9)
+     - 0
+     - -
+     - -
+     - -
+     - 4,406 um2 placed, 52.1% of 95.7 x 88.3 um
