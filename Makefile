@@ -168,6 +168,156 @@ tile-check-fails: $(TILE_DIR)/4_place.odb
 	grep "check: FAIL pins" $(TILE_DIR)/check_moved_pin.log
 	@echo "make: the check failed on both bad inputs"
 
+# Scan chains
+# Six chains of the core clock on scan_in[5:0] and scan_out[5:0], stitched
+# in placement order. The chain report goes beside the database.
+TILE_SCAN_ENV := SCAN_CHAINS=clk:6 SCAN_PORT_OFFSET=0 SCAN_REPORT=$(TILE_DIR)/4_2_scan_chains.rpt
+
+.PHONY: tile-scan tile-cts
+tile-scan: $(TILE_DIR)/4_2_scan.odb
+
+$(TILE_STAMPS)/stitch: $(TILE_DIR)/4_place.odb FORCE
+	$(call restamp,$@,$< flow/stitch.tcl flow/scan_stitch.tcl $(PLATFORM_TCL),$(TILE_SCAN_ENV) $(PLATFORM_DIR))
+
+$(TILE_DIR)/4_2_scan.odb: $(TILE_STAMPS)/stitch | $(KIT_LIBS)
+	@echo "make: scan chains of $(TILE)"
+	$(TILE_ENV) $(TILE_SCAN_ENV) $(TIMER) $(OPENROAD_RUN) flow/stitch.tcl 2>&1 | tee $(TILE_DIR)/4_2_scan.log
+
+# Clock tree, timing repair at both corners
+tile-cts: $(TILE_DIR)/4_3_cts.odb
+
+$(TILE_STAMPS)/cts: $(TILE_DIR)/4_2_scan.odb FORCE
+	$(call restamp,$@,$< flow/cts.tcl flow/reports.tcl $(TILE_SDC_FILES) $(PLATFORM_TCL),$(TILE_SDC) $(PLATFORM_DIR))
+
+$(TILE_DIR)/4_3_cts.odb: $(TILE_STAMPS)/cts | $(KIT_LIBS)
+	@echo "make: clock tree of $(TILE)"
+	$(TILE_ENV) SDC=$(TILE_SDC) $(TIMER) $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TILE_DIR)/4_3_cts.log
+
+# Global routing and repair
+.PHONY: tile-grt
+tile-grt: $(TILE_DIR)/5_1_grt.odb
+
+$(TILE_STAMPS)/grt: $(TILE_DIR)/4_3_cts.odb FORCE
+	$(call restamp,$@,$< flow/global_route.tcl flow/reports.tcl $(TILE_SDC_FILES) $(PLATFORM_TCL),$(TILE_SDC) $(PLATFORM_DIR))
+
+$(TILE_DIR)/5_1_grt.odb: $(TILE_STAMPS)/grt | $(KIT_LIBS)
+	@echo "make: global routing of $(TILE)"
+	$(TILE_ENV) SDC=$(TILE_SDC) $(TIMER) $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(TILE_DIR)/5_1_grt.log
+
+# Detailed routing, antenna check and fill
+.PHONY: tile-route
+tile-route: $(TILE_DIR)/5_3_fill.odb
+
+$(TILE_STAMPS)/route: $(TILE_DIR)/5_1_grt.odb FORCE
+	$(call restamp,$@,$< flow/route.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TILE_DIR)/5_3_fill.odb: $(TILE_STAMPS)/route
+	@echo "make: detailed routing of $(TILE)"
+	$(TILE_ENV) $(TIMER) $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(TILE_DIR)/5_2_route.log
+
+# Final database, netlist, DEF and parasitics
+.PHONY: tile-final tile-reports tile-gds tile-image tile-handoff
+tile-final: $(TILE_DIR)/6_final.odb
+
+$(TILE_STAMPS)/final: $(TILE_DIR)/5_3_fill.odb FORCE
+	$(call restamp,$@,$< flow/finish.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/final
+	@echo "make: final database of $(TILE)"
+	$(TILE_ENV) $(TIMER) $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(TILE_DIR)/6_final.log
+
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb
+
+# Timing reports, one session for each mode and corner
+# The slow corner's sessions also write each mode's constraints as read,
+# for hand-off.
+TILE_MODES := func shift
+TILE_REPORT_CORNERS := slow fast typical
+TILE_REPORTS := $(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_REPORT_CORNERS),$(TILE_DIR)/6_report_$(mode)_$(corner).rpt))
+TILE_HANDOFF_DIR := $(TILE_DIR)/views
+report_mode = $(word 1,$(subst _, ,$(1)))
+report_corner = $(word 2,$(subst _, ,$(1)))
+tile-reports: $(TILE_REPORTS)
+
+$(TILE_DIR)/6_report_%.rpt: $(TILE_DIR)/6_final.odb flow/final_report.tcl flow/reports.tcl $(TILE_SDC_FILES) constraints/agu_tile_shift.sdc | $(KIT_LIBS)
+	@mkdir -p $(TILE_HANDOFF_DIR)
+	$(TILE_ENV) MODE=$(call report_mode,$*) CORNER=$(call report_corner,$*) \
+	  SDC=constraints/agu_tile_$(call report_mode,$*).sdc \
+	  $(if $(filter slow,$(call report_corner,$*)),SDC_OUT=$(TILE_HANDOFF_DIR)/$(TILE)_$(call report_mode,$*).sdc) \
+	  $(OPENROAD_RUN) flow/final_report.tcl 2>&1 | tee $(TILE_DIR)/6_report_$*.log
+
+# GDS
+# KLayout reads the DEF with the kit's technology file, whose LEF paths are
+# made relative to the DEF's folder, and merges the kit's cell layouts.
+TILE_CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+tile-gds: $(TILE_DIR)/6_final.gds
+
+$(TILE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS) \
+	  --reference-dir $(TILE_DIR)
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(TILE_DIR)/klayout.lyt
+	@echo "make: GDS of $(TILE)"
+	$(TIMER) klayout -zz -rd design_name=$(TILE) -rd in_def=$(TILE_DIR)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(TILE_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_DIR)/6_gds.log
+	! grep -q "ERROR\|WARNING" $(TILE_DIR)/6_gds.log
+
+# Layout pictures of the routed tile, full size and for the README
+tile-image: $(TILE_DIR)/6_final.png $(TILE_DIR)/6_final_small.png
+
+$(TILE_DIR)/6_final.png: $(TILE_DIR)/6_final.odb flow/layout_image.tcl
+	DB_IN=$< IMAGE=$@ $(OPENROAD_RUN) flow/layout_image.tcl
+
+$(TILE_DIR)/6_final_small.png: $(TILE_DIR)/6_final.odb flow/layout_image.tcl
+	DB_IN=$< IMAGE=$@ IMAGE_WIDTH=420 $(OPENROAD_RUN) flow/layout_image.tcl
+
+# Hand-off views
+# The abstract and the Liberty views come from the routed tile and its
+# extracted parasitics, each Liberty view in a session of its own corner
+# (flow/tile_abstract.tcl). The shift-mode constraints keep the scan arcs.
+TILE_HANDOFF_SDC := constraints/agu_tile_shift.sdc
+TILE_HANDOFF_ENV := DESIGN=$(TILE) RESULT_DIR=$(TILE_HANDOFF_DIR) DB_IN=$(TILE_DIR)/6_final.odb \
+  SPEF=$(TILE_DIR)/6_final.spef CLOCK_TREE=1 SDC=$(TILE_HANDOFF_SDC)
+TILE_HANDOFF_LIBS := $(foreach code,SS TT FF,$(TILE_HANDOFF_DIR)/$(TILE)_$(code).lib)
+view_corner_SS := slow
+view_corner_TT := typical
+view_corner_FF := fast
+tile-handoff: $(TILE_HANDOFF_DIR)/$(TILE).lef $(TILE_HANDOFF_LIBS) $(TILE_HANDOFF_DIR)/$(TILE).spef \
+  $(TILE_DIR)/6_report_func_slow.rpt $(TILE_DIR)/6_report_shift_slow.rpt
+
+$(TILE_HANDOFF_DIR)/$(TILE).lef: $(TILE_DIR)/6_final.odb flow/tile_abstract.tcl
+	@mkdir -p $(@D)
+	$(TILE_HANDOFF_ENV) VIEW=lef $(OPENROAD_RUN) flow/tile_abstract.tcl
+
+$(TILE_HANDOFF_DIR)/$(TILE)_%.lib: $(TILE_DIR)/6_final.odb flow/tile_abstract.tcl $(TILE_HANDOFF_SDC) constraints/agu_tile_common.tcl | $(KIT_LIBS)
+	@mkdir -p $(@D)
+	$(TILE_HANDOFF_ENV) VIEW=$(view_corner_$*) $(OPENROAD_RUN) flow/tile_abstract.tcl \
+	  2>&1 | tee $(TILE_HANDOFF_DIR)/$(TILE)_$*.log
+	mv $(TILE_HANDOFF_DIR)/$(TILE)_$(view_corner_$*).lib $@
+
+$(TILE_HANDOFF_DIR)/$(TILE).spef: $(TILE_DIR)/6_final.spef
+	cp $< $@
+
+# Sign-off of the tile and the project's own checks on the final layout
+TILE_SIGNOFF_OUT ?= build/signoff/$(TILE)
+.PHONY: tile-signoff tile-scan-sim tile-slvt tile-check-final
+tile-signoff: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.gds
+	signoff run signoff/$(TILE).toml --out $(TILE_SIGNOFF_OUT) -j 6
+
+tile-scan-sim: $(TILE_DIR)/6_final.v
+	python3 scripts/scan_shift_sim.py $< --top $(TILE) --clocks clk \
+	  --chains $(TILE_DIR)/4_2_scan_chains.rpt --work $(TILE_DIR)/scan_shift
+
+tile-slvt: $(TILE_DIR)/6_final.odb
+	SLVT_INPUT=$< $(OPENROAD_RUN) scripts/slvt_share.tcl
+
+tile-check-final: $(TILE_DIR)/6_final.odb
+	CHECK_DB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
 # ---------------------------------------------------------------------------
 # Top level (agu)
 # ---------------------------------------------------------------------------
@@ -276,8 +426,8 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_STAMPS)/pdn
 	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_pdn.tcl 2>&1 | tee $(TOP_DIR)/3_pdn.log
 
 # Global placement
-# The macros' timing views and the top's routing layers reach place.tcl
-# through MACRO_LIBS_<CORNER> and MAX_ROUTE_LAYER.
+# The macros' timing views and the top's routing layers are passed to
+# place.tcl as MACRO_LIBS_<CORNER> and MAX_ROUTE_LAYER.
 TOP_PLACE_ENV = $(TOP_ENV) $(TOP_MACRO_ENV) MAX_ROUTE_LAYER=M7 SDC=$(TOP_SDC)
 
 top-gpl: $(TOP_DIR)/4_1_global.odb

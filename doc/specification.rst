@@ -110,7 +110,7 @@ the score buffer and sends them on the score stream.
      - top
      - read-modify-write of one query into the loading query buffer, query
        scale to its tile
-     - 128 cycles a query
+     - 192 cycles a query
    * - ``cache_rd``
      - top
      - writes cached keys into the key memories and their scales into the
@@ -193,7 +193,10 @@ Buffer A is SRAMs 0 (left) and 1 (right), and buffer B is SRAMs 2 and 3. Word
 ``2a+1`` in bits 255:128. Within each half, tile ``t mod 4`` has bits
 ``32(t mod 4)+31`` to ``32(t mod 4)`` and row ``r`` of that tile has the nibble
 at ``4r+3:4r``. A read every other cycle therefore supplies two columns, and a
-query is written by read-modify-write of all 64 words at two cycles each.
+query is written by read-modify-write of all 64 words at three cycles each:
+read, merge into a register, write. The register is there because the query
+SRAMs stand on both sides of the centre column. A query block then loads in
+about 12,300 cycles, well inside the 32,768 cycles of 256 key blocks.
 
 Beat ``m`` of key ``j`` in a key block carries dimensions ``32m`` to
 ``32m+31``. Its bits 63:0 go to the even key memory and bits 127:64 to the odd

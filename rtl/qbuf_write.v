@@ -29,7 +29,8 @@ module qbuf_write (
 );
 
   reg        busy;
-  reg [6:0]  step;
+  reg [5:0]  word;
+  reg [1:0]  phase;
   reg [5:0]  count;
   reg        buffer;
   reg [31:0] lane;
@@ -37,13 +38,14 @@ module qbuf_write (
   // Work on the query while the rotation path holds it, and take it at the end
   // The query is not copied. Its source keeps it stable until query_ready.
   wire begin_query = enable && query_valid && !query_ready && !busy && buffer_free[buffer];
-  wire last_step = busy && (step == 7'd127);
+  wire last_step = busy && (word == 6'd63) && (phase == 2'd2);
   wire block_done = last_step && (count == 6'd63);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      step <= 7'd0;
+      word <= 6'd0;
+      phase <= 2'd0;
       count <= 6'd0;
       buffer <= 1'b0;
       query_ready <= 1'b0;
@@ -51,9 +53,13 @@ module qbuf_write (
       query_ready <= last_step;
       if (begin_query) begin
         busy <= 1'b1;
-        step <= 7'd0;
+        word <= 6'd0;
+        phase <= 2'd0;
+      end else if (busy && phase == 2'd2) begin
+        word <= word + 6'd1;
+        phase <= 2'd0;
       end else if (busy) begin
-        step <= step + 7'd1;
+        phase <= phase + 2'd1;
       end
       if (last_step) begin
         busy <= 1'b0;
@@ -98,35 +104,50 @@ module qbuf_write (
     end
   end
 
-  // Read each word, then write it back in the next cycle
+  // Read each word, merge it into a register, then write it back
+  // The merge register sits between the read and the write, because the query
+  // SRAMs stand on both sides of the column and a read-to-write path in one
+  // cycle missed the clock by 190 ps after placement. A word takes 3 cycles.
+  reg         read_done;
+  reg [255:0] merged;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       sram_request <= 1'b0;
       sram_write <= 1'b0;
+      read_done <= 1'b0;
     end else begin
-      sram_request <= busy;
-      sram_write <= busy && step[0];
+      sram_request <= busy && phase != 2'd1;
+      sram_write <= busy && phase == 2'd2;
+      read_done <= sram_request && !sram_write;
     end
   end
 
   always @(posedge clk) begin
     sram_buffer <= buffer;
     sram_side <= count[2];
-    sram_address <= step[6:1];
+    sram_address <= word;
   end
 
   // Merge the query into the word read back
-  // The write data comes from the SRAM output without a register, because the
-  // output holds the word read in the cycle before.
   wire [255:0] read_word = sram_rdata[256*{sram_buffer, sram_side}+:256];
   wire [7:0]   dims = query_data[8*sram_address+:8];
+  wire [255:0] merge_word;
 
   genvar k;
   generate
     for (k = 0; k < 32; k = k + 1) begin : g_lane
-      assign sram_wdata[4*k+3:4*k] = lane[k] ? dims[3:0] : read_word[4*k+3:4*k];
-      assign sram_wdata[128+4*k+3:128+4*k] = lane[k] ? dims[7:4] : read_word[128+4*k+3:128+4*k];
+      assign merge_word[4*k+3:4*k] = lane[k] ? dims[3:0] : read_word[4*k+3:4*k];
+      assign merge_word[128+4*k+3:128+4*k] = lane[k] ? dims[7:4] : read_word[128+4*k+3:128+4*k];
     end
   endgenerate
+
+  always @(posedge clk) begin
+    if (read_done) begin
+      merged <= merge_word;
+    end
+  end
+
+  assign sram_wdata = merged;
 
 endmodule
