@@ -482,3 +482,13 @@ all: tile-place
 
 clean-tile:
 	rm -rf $(TILE_DIR)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# The test command: model, cases, function at both levels, the tile through
+# placement with its checks, the top's netlist, and the early sign-off runs
+.PHONY: ci
+ci:
+	scripts/ci.sh

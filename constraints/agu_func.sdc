@@ -15,10 +15,10 @@ source constraints/agu_common.tcl
 
 # Budget the scan ports
 # The chains carry no functional data, but their ports still switch with
-# the last flop of each chain, so they get the whole cycle of their own
-# clock rather than an exception. The last chain runs on ring_clk. The enable
-# gets a delay as well, which counts only where a flow lifts the case
-# analysis to buffer and time it.
+# the last flop of each chain, so they get 40% of their own clock's period
+# each way, as the tile's ports do, rather than an exception. The last chain
+# runs on ring_clk. The enable gets a delay as well, which counts only where
+# a flow lifts the case analysis to buffer and time it.
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 set ring_bit [expr {[llength [get_ports {scan_in[*]}]] - 1}]
@@ -28,7 +28,11 @@ for {set bit 0} {$bit < $ring_bit} {incr bit} {
 }
 set ring_scan_in [get_ports "scan_in\[$ring_bit\]"]
 set ring_scan_out [get_ports "scan_out\[$ring_bit\]"]
-set_input_delay {*}$outside 0 $core_scan_in
-set_output_delay {*}$outside 0 $core_scan_out
-set_input_delay {*}$ring_outside 0 $ring_scan_in
-set_output_delay {*}$ring_outside 0 $ring_scan_out
+set_input_delay {*}$outside -max 377 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 377 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$ring_outside -max 4000 $ring_scan_in
+set_input_delay {*}$ring_outside -min 0 $ring_scan_in
+set_output_delay {*}$ring_outside -max 4000 $ring_scan_out
+set_output_delay {*}$ring_outside -min 0 $ring_scan_out
