@@ -158,9 +158,9 @@ tile-check-fails: $(TILE_DIR)/4_place.odb
 	CHECK_DB=$< CHECK_MAX_UTILIZATION=0.40 $(OPENROAD_RUN) scripts/check_floorplan.tcl \
 	  > $(TILE_DIR)/check_tight.log 2>&1; test $$? -eq 1
 	grep "check: FAIL utilization" $(TILE_DIR)/check_tight.log
-	@echo "make: checking with col_valid moved to the west edge, which must fail"
+	@echo "make: checking with col_valid moved to the east edge, which must fail"
 	printf '%s\n' 'read_db $<' \
-	  'place_pin -pin_name col_valid -layer M4 -location {0.096 40.044} -pin_size {0.192 0.024}' \
+	  'place_pin -pin_name col_valid -layer M4 -location {96.726 40.044} -pin_size {0.192 0.024}' \
 	  'write_db $(TILE_DIR)/check_moved_pin.odb' > $(TILE_DIR)/check_moved_pin.tcl
 	$(OPENROAD_RUN) $(TILE_DIR)/check_moved_pin.tcl > /dev/null
 	CHECK_DB=$(TILE_DIR)/check_moved_pin.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl \

@@ -70,8 +70,9 @@ initialize_floorplan -site $site \
 source $tracks_script
 
 # Place the pins on the inner edge
-# In the tile's own frame the inner edge is east. The left column of tiles
-# is mirrored about the y axis, so its pins face the center as well.
+# In the tile's own frame the inner edge is west, so the right column of
+# tiles stands in R0 and the left column is mirrored about the y axis: both
+# face the center.
 # North to south the pins follow the data: the column inputs and reset above
 # the clock at mid-height, then the scale inputs, the scores and the scan
 # ports below it. Pins sit on M4 tracks, eight tracks apart, with a gap of
@@ -81,7 +82,7 @@ set track_pitch 0.048
 set pin_step [expr {8 * $track_pitch}]
 set pin_length 0.192
 set pin_size [list $pin_length 0.024]
-set pin_x [expr {$die_width - $pin_length / 2.0}]
+set pin_x [expr {$pin_length / 2.0}]
 set clock_track [expr {int(round(($die_height / 2.0 - $track_offset) / $track_pitch))}]
 set clock_y [expr {$track_offset + $clock_track * $track_pitch}]
 
@@ -138,7 +139,7 @@ if {$placed != [llength [$block getBTerms]]} {
 if {$north_end > $die_height - $margin || $south_end < $margin} {
   error [format "floorplan: pins run from y = %.2f to %.2f, beyond the core" $south_end $north_end]
 }
-puts [format "floorplan: %d pins on the east edge from y = %.2f to %.2f um, clk at %.2f um" \
+puts [format "floorplan: %d pins on the west edge from y = %.2f to %.2f um, clk at %.2f um" \
   $placed $south_end $north_end $clock_y]
 
 # Insert taps and endcaps

@@ -52,7 +52,7 @@ verdict utilization [expr {$utilization <= $max_utilization}] \
     [expr {100.0 * $utilization}] [um [$core dx]] [um [$core dy]] $counted $cell_area $skipped [expr {100.0 * $max_utilization}]]
 
 # Pins on the inner edge
-# Each signal pin must be one placed M4 shape touching the east die edge.
+# Each signal pin must be one placed M4 shape touching the west die edge.
 set misplaced {}
 set signal_pins 0
 set clock_y ""
@@ -65,7 +65,7 @@ foreach bterm [$block getBTerms] {
   }
   set good [expr {[llength $boxes] == 1}]
   foreach box $boxes {
-    if {[[$box getTechLayer] getName] ne "M4" || [$box xMax] != [$die xMax]} {
+    if {[[$box getTechLayer] getName] ne "M4" || [$box xMin] != [$die xMin]} {
       set good 0
     }
     if {[$bterm getName] eq "clk"} {
@@ -77,7 +77,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pins [expr {[llength $misplaced] == 0 && $signal_pins > 0}] \
-  "[expr {$signal_pins - [llength $misplaced]}] of $signal_pins signal pins on M4 at the east edge[expr {[llength $misplaced] ? ", off: [lrange $misplaced 0 9]" : ""}]"
+  "[expr {$signal_pins - [llength $misplaced]}] of $signal_pins signal pins on M4 at the west edge[expr {[llength $misplaced] ? ", off: [lrange $misplaced 0 9]" : ""}]"
 
 # Clock pin at mid-height
 # Near means within one pin pitch (eight M4 tracks) of the die's middle.
