@@ -1495,6 +1495,7 @@ module agu_tb;
   endtask
 
   task automatic test_config;
+    logic [31:0] previous;
     watchdog_limit = 70000;
     proj_gap_pct = 5;
     read_gap_pct = 10;
@@ -1529,6 +1530,46 @@ module agu_tb;
     ring_clear_status();
     wait_cycles(200);
     ring_check_status(8'h00, "after clear");
+
+    // Land a clear while a framing bit is on its way to the ring, then set the bit again.
+    // The ring must end with the set bit even though the byte that it receives may be the
+    // cleared one. Each pass starts with the byte cleared and sent, and its second update
+    // clears it again and captures the copy, which by then has had 16 ring cycles to follow.
+    proj_gap_pct = 0;
+    ring_load(ring_config(held_blocks, 1'b1), ring_top_known, ring_word[31:24]);
+    for (int offset = 0; offset < 24; offset += 2) begin
+      fork
+        begin
+          // Clear, and wait until it has landed
+          ring_pulse_update();
+          repeat (2) @(posedge ring_clk);
+          wait_cycles(4);
+        end
+        begin
+          // Set the bit while the clear travels
+          @(negedge ring_clk);
+          wait_cycles(offset);
+          push_token(set_key[SET_WORKLOAD][offset], 4'b0000);
+          wait_cycles(40);
+        end
+      join
+      push_token(set_key[SET_WORKLOAD][offset + 1], 4'b0000);
+      while (proj_position < proj_length)
+        @(negedge clk);
+
+      // Read the copy and clear again
+      repeat (16) @(posedge ring_clk);
+      ring_pulse_update();
+      ring_exchange(ring_word, previous);
+      ring_top_known = 1'b1;
+      if (previous[23:0] !== ring_word[23:0])
+        fail($sformatf("ring chain read back %h, expected %h in bits 23:0", previous[23:0], ring_word[23:0]));
+      if (previous[31:24] !== 8'h10)
+        fail($sformatf("status after a clear in flight, offset %0d: read %h, expected 10", offset, previous[31:24]));
+    end
+    $display("progress: clears swept over a status crossing, cycle %0d", cycle);
+    status_expect = 8'h00;
+    ring_check_status(8'h00, "after the last clear");
   endtask
 
   task automatic test_random;

@@ -194,9 +194,18 @@ def arith_edges(generator):
     return edges
 
 
+def wide_edges():
+    """Vectors whose largest transform output has 21 bits, one leading zero in the quantizer's normalization."""
+    ramp = [0x3F80 | index for index in range(model.LANES)]
+    return [[0x3F80] * 64 + [0] * 64,
+            [bits | (0x8000 if index % 3 == 0 else 0) for index, bits in enumerate(ramp)],
+            [bits | (0x8000 if index % 6 == 0 else 0) for index, bits in enumerate(ramp)]]
+
+
 def arith_set(generator):
     edges = arith_edges(generator)
-    queries = edges + [mild_elements(generator) for _ in range(64 - len(edges))]
+    wide = wide_edges()
+    queries = edges + [mild_elements(generator) for _ in range(64 - len(edges) - len(wide))] + wide
     keys = list(reversed(edges)) + [mild_elements(generator) for _ in range(32 - len(edges))]
     tokens = []
     while queries or keys:
@@ -392,20 +401,26 @@ def check_arith(directory):
     _, _, lines, _ = read_set(directory, "arith.tok.hex", "tokens")
     ties = set()
     shifts = set()
+    widths = set()
     for line in lines:
         elements = parse_token(line)[0]
         ties |= quantizer_ties(elements)
         values, emax, nonfinite = model.align(elements)
         if not nonfinite:
             shifts |= {emax - ((bits >> 7) & 0xFF) for bits in elements if (bits >> 7) & 0xFF}
+            widths.add(max(abs(value) for value in model.fwht(values)).bit_length())
     if statuses & 0x07 != 0x07:
         errors.append("status bits seen 0x%02x" % statuses)
     if not {5, 13, -1} <= ties:
         errors.append("quantizer ties seen %s" % sorted(ties))
     if not {0, 7, 8, 15, 16, 20} <= shifts:
         errors.append("alignment shifts seen %s" % sorted(shifts))
-    print("arith coverage: quantizer ties at %s half steps, alignment shifts up to %d"
-          % (sorted(ties), max(shifts)))
+
+    # a nonzero amax has 15 to 22 bits, and each width normalizes by its own shift
+    if not set(range(15, 23)) <= widths:
+        errors.append("amax widths seen %s" % sorted(widths - {0}))
+    print("arith coverage: quantizer ties at %s half steps, alignment shifts up to %d, amax widths %s"
+          % (sorted(ties), max(shifts), sorted(widths - {0})))
     return errors
 
 
