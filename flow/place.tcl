@@ -30,13 +30,6 @@ if {$unmatched} {
   error "place: $unmatched names in $::env(SDC) match nothing"
 }
 
-# Leave scan_en free in the flow
-# Under case analysis its net is a constant, and repair skips it although it
-# reaches every flop and clock gate. Freed, the enable gets a buffer tree and
-# is timed at the functional clock, which is stricter than shift. Sign-off
-# keeps the case analysis of the functional mode.
-unset_case_analysis [get_ports scan_en]
-
 # Set parasitics, layers and the cells that repair may use
 # SLVT stays out of placement: repair here only fixes slew, capacitance and
 # fanout, and the flavor is kept for timing repair after the clock tree.
@@ -126,8 +119,15 @@ foreach tie [list $tie_low $tie_high] {
 }
 
 # Repair slew, capacitance and fanout
+# scan_en is freed for this step only. Under case analysis its net is a
+# constant, and repair would skip it although it reaches every flop and clock
+# gate. Global placement and the reports keep the functional mode's case
+# analysis, as sign-off does, so that the enable's buffer chain, which the
+# shift mode times at 10 ns, does not steer placement or hide real paths.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
 set_placement_padding -global -left 0 -right 0

@@ -26,3 +26,12 @@ stage was not reached.
      - -
      - -
      - 4,406 um2 placed, 52.1% of 95.7 x 88.3 um
+   * - `top_place_01 <top_place_01/record.rst>`_
+     - agu
+     - detailed placement
+     - 0 (+36.4)
+     - 0
+     - -
+     - -
+     - -
+     - 289.5 x 411.8 um die, 51,199 cells synthesized
