@@ -17,6 +17,24 @@ stage was not reached.
      - Overflow
      - DRC
      - Area
+   * - `first_synthesis <first_synthesis/record.rst>`_
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile 27,356 cells, top 51,199 cells
+   * - `mutants_01 <mutants_01/record.rst>`_
+     - both
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `tile_place_01 <tile_place_01/record.rst>`_
      - agu_tile
      - detailed placement

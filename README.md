@@ -9,32 +9,71 @@ by 16 keys, split over eight hardened tiles (`agu_tile`), produces one 64 x 16
 block of BF16 scores every 128 cycles. It is built in ASAP7 for 1.06 GHz
 (0.943 ns) at the slow corner, with its own Yosys and OpenROAD flow.
 
-![Placed array tile](runs/tile_place_01/agu_tile_place.png)
+![Placed top level](runs/top_place_01/agu_place.png)
 
-*The array tile `agu_tile` after detailed placement (run tile_place_01).*
+*The top level `agu` after detailed placement: eight tiles in two columns, the
+left column mirrored, and the centre column with the SRAMs (run
+top_place_01). The picture shows mostly the power grid.*
 
 **Status: not signed off.** Both levels are built at full size through
-placement. No level has been routed or run through a full `signoff` run yet.
+detailed placement and meet the clock there. No level has passed a full
+`signoff` run. Issue-level status and the open items are listed below; the
+figures come from the runs named, recorded at or before commit `c9cfc68`.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that records each run.
-SS is 0.63 V and 100 C. A dash means not measured yet.
+SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty. A dash
+means not measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns, WNS >= 0 | tile: WNS 0 (worst +4.9 ps) after placement, ideal clocks | tile_place_01 |
+| Core clock at SS, setup | 0.943 ns | tile: worst slack +4.9 ps after placement; top: +36.4 ps after placement (ideal clocks) | tile_place_01, top_place_01 |
 | Hold at FF | >= 0 | - | - |
-| Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench run test=workload |
-| Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench run test=keyrate |
+| Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
+| Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
 | Tile utilization | <= 58% | 52.1% (placed) | tile_place_01 |
-| Tile outline | about 90 x 83 um | 96.8 x 89.4 um | tile_place_01 |
-| Channels between tiles | <= 10 um | - | - |
-| Die outline | about 1.5 times taller than wide | - | - |
-| Tile cells | 26,000 (estimate) | 27,356 synthesized, 27,558 placed | tile_place_01 |
+| Tile outline | about 90 x 83 um | 96.822 x 89.370 um | tile_place_01 |
+| Channels between tiles | <= 10 um | 8.02 um (floorplan) | top_place_01 |
+| Die outline | about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_place_01 |
+| Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized | tile_place_01, top_place_01 |
 | Static IR drop | 3% per rail (1% tile, 2% top) | - | - |
-| SLVT share per level | <= 25% | tile: 0% after placement | tile_place_01 |
-| Reserved M7 tracks clear | no wire of the unit | - | - |
+| SLVT share per level | <= 25% | 0% at both levels after placement | tile_place_01, top_place_01 |
+| Reserved M7 tracks clear | no wire of the unit | clear on the placed top (202 stripes, 28,886 via landings) | top_place_01 |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 19/20 | mutants_01 |
+
+The top's own logic came out at 51,199 cells against the planned 19,000,
+mostly in the rotation path (about 36,000 cells, 11,700 flops of vector,
+transform and quantizer storage). The size check allows 1.5 times the locked
+38,000.
+
+## What is closed and what is open
+
+Closed, with the runs above:
+
+- The specification, interface, integration notes and design review table
+  (`doc/`), the bit-exact model and its cases, and the full-size RTL of every
+  unit with the ten SRAMs, clock gates and synchronizers behind wrappers.
+- The testbench: twelve runs in about 21 s, every score checked, eight scores
+  a cycle sustained across a query-block switch at 256 key blocks.
+- Constraints for both levels and both modes, and the flow through detailed
+  placement at both levels, meeting 0.943 ns at SS with ideal clocks.
+- CI (`make ci`): function and mutants at both levels, the tile through
+  placement with its floorplan check, the top's netlist, and the early
+  sign-off runs of both levels.
+
+Open:
+
+- Clock trees, routing, GDS, hand-off views and a full `signoff` run at each
+  level. The tile's back end is in progress and not yet recorded; the top has
+  not been routed.
+- The project's own checks for flat timing, clock-tree slew, skew at the top
+  and channel widths are not written yet, and the scan shift simulation has
+  not run on a final netlist (`signoff/pending`).
+- Three mutants survive, each with its reason (runs/mutants_01).
+- Coverage is not in CI yet; it joins at RTL freeze, which has not been
+  declared.
+- The top's cell count is well above the plan, and its centre column is dense
+  in the north and sparse in the south (runs/first_synthesis).
 
 ## Using the repository
 
@@ -60,7 +99,8 @@ Other targets:
 |---|---|
 | `make tile-place` | tile synthesis, floorplan, scan swap, power grid, placement and picture |
 | `make tile-check` | floorplan and scan check of the placed tile |
-| `make top-place` | top synthesis, floorplan, power grid and placement |
+| `make top-place TILE_VIEW_DB=build/agu_tile/4_2_scan.odb` | top synthesis, floorplan, power grid and placement, on tile views of the stitched tile |
+| `make tile-scan` | scan chains of the placed tile |
 
 Build results go to `build/`, which is not kept in the repository. Each stage
 is redone when the content of its inputs changes.
