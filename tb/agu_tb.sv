@@ -194,6 +194,7 @@ module agu_tb;
   // Reset tracking
   logic [2:0]  reset_history;
   int          reset_low_edges;
+  bit          reset_seen;
   int          ring_low_edges;
   bit          xcheck_on;
   bit          ring_xcheck_on;
@@ -783,6 +784,11 @@ module agu_tb;
     else
       reset_low_edges = 0;
 
+    // Judge no output before the power-up reset has acted, since the design
+    // starts from a random state
+    if (quiet_due)
+      reset_seen = 1'b1;
+
     // Check outputs in reset
     if (quiet_due && (proj_ready !== 1'b0 || cache_rd_ready !== 1'b0 || cache_wr_valid !== 1'b0 || score_valid !== 1'b0))
       fail($sformatf("valid or ready high in core reset: proj_ready %b cache_rd_ready %b cache_wr_valid %b score_valid %b",
@@ -801,7 +807,7 @@ module agu_tb;
       fail("unknown score data while valid");
 
     // Check held output streams
-    if (!quiet_due && held_ok) begin
+    if (reset_seen && !quiet_due && held_ok) begin
       if (held_wr_valid && !held_wr_ready && (cache_wr_valid !== 1'b1 || {cache_wr_data, cache_wr_scale, cache_wr_last} !== held_wr))
         fail("cache_wr beat changed or dropped while valid and not ready");
       if (held_score_valid && !held_score_ready && (score_valid !== 1'b1 || {score_data, score_last} !== held_score))
@@ -833,7 +839,7 @@ module agu_tb;
     end
 
     // Output transfers up to E+2 are ordinary ones
-    if (!quiet_due) begin
+    if (reset_seen && !quiet_due) begin
       if (cache_wr_valid === 1'b1 && cache_wr_ready)
         check_cache_write();
       score_taken = score_valid === 1'b1 && score_ready;
@@ -1643,6 +1649,7 @@ module agu_tb;
     scan_en = 1'b0;
     scan_in = '0;
     reset_history = 3'b111;
+    reset_seen = 1'b0;
     reset_low_edges = 0;
     ring_low_edges = 0;
     ring_idle_edges = 0;
