@@ -204,16 +204,26 @@ $(TILE_DIR)/5_1_grt.odb: $(TILE_STAMPS)/grt | $(KIT_LIBS)
 	@echo "make: global routing of $(TILE)"
 	$(TILE_ENV) SDC=$(TILE_SDC) $(TIMER) $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(TILE_DIR)/5_1_grt.log
 
-# Detailed routing, antenna check and fill
-.PHONY: tile-route
-tile-route: $(TILE_DIR)/5_3_fill.odb
+# Detailed routing and antenna check
+.PHONY: tile-route tile-fill
+tile-route: $(TILE_DIR)/5_2_route.odb
 
 $(TILE_STAMPS)/route: $(TILE_DIR)/5_1_grt.odb FORCE
 	$(call restamp,$@,$< flow/route.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
 
-$(TILE_DIR)/5_3_fill.odb: $(TILE_STAMPS)/route
+$(TILE_DIR)/5_2_route.odb: $(TILE_STAMPS)/route
 	@echo "make: detailed routing of $(TILE)"
 	$(TILE_ENV) $(TIMER) $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(TILE_DIR)/5_2_route.log
+
+# Row fill
+tile-fill: $(TILE_DIR)/5_3_fill.odb
+
+$(TILE_STAMPS)/fill: $(TILE_DIR)/5_2_route.odb FORCE
+	$(call restamp,$@,$< flow/fill.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TILE_DIR)/5_3_fill.odb: $(TILE_STAMPS)/fill
+	@echo "make: row fill of $(TILE)"
+	$(TILE_ENV) $(TIMER) $(OPENROAD_RUN) flow/fill.tcl 2>&1 | tee $(TILE_DIR)/5_3_fill.log
 
 # Final database, netlist, DEF and parasitics
 .PHONY: tile-final tile-reports tile-gds tile-image tile-handoff

@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["qs_data[15]", "ks_data[15]"]
+reason = "the sign bit of a token scale is ignored by the epilogue, so bit 15 of both scale inputs drives nothing"

@@ -1,0 +1,64 @@
+# Global routing
+
+source flow/platform.tcl
+source flow/reports.tcl
+set result_dir $::env(RESULT_DIR)
+set sdc $::env(SDC)
+
+read_db $result_dir/4_3_cts.odb
+read_kit_liberty {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# Set layers, parasitics and cells
+set_kit_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_dont_use $dont_use_cells
+
+# Keep a quarter of every layer's capacity in hand
+# The detailed router needs the room for pin access on the dense rows.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+
+# Route
+# The congestion report is kept for reading before detailed routing.
+pin_access
+global_route -congestion_report_file $result_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack "global route before repair"
+
+# Repair slew, capacitance and fanout on the routed estimates
+set_placement_padding -global -left 0 -right 0
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $result_dir/5_1_congestion_design.rpt
+
+# Repair setup, then hold at both corners, with the margins of the tree stage
+set setup_margin 5
+set hold_margin 10
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $result_dir/5_1_congestion_timing.rpt
+check_placement -verbose
+
+# Report
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+report_corner_slack "global route after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_slew "slow and fast" 60
+
+# Connect the new cells' supplies
+global_connect
+
+# Write the checkpoint
+write_db $result_dir/5_1_grt.odb
+puts "global route: wrote $result_dir/5_1_grt.odb"

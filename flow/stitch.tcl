@@ -1,0 +1,43 @@
+# Scan chain stage
+
+source flow/platform.tcl
+set result_dir $::env(RESULT_DIR)
+
+read_db $result_dir/4_place.odb
+read_kit_liberty {slow}
+
+# Stitch the chains by placement
+# The chain count, ports and report path come from SCAN_CHAINS,
+# SCAN_PORT_OFFSET and SCAN_REPORT.
+source flow/scan_stitch.tcl
+
+# Buffer the scan ports
+# The stitch joins each scan_in port straight to a flop's SI and each
+# scan_out port straight to a flop's QN. Both ports switch in shift mode, so
+# each gets a buffer of its own at the pin, as every other port has.
+set port_buffer BUFx2_ASAP7_75t_R
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]] && ![string match {scan_out\[*} [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set net_name [[$bterm getNet] getName]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets $net_name] -location $location \
+    -buffer_name ${name}_buffer -net_name ${name}_port
+  incr buffered
+}
+puts "stitch: buffered $buffered scan ports with $port_buffer"
+
+# Legalize the new buffers
+detailed_placement
+check_placement -verbose
+
+# Connect the new cells' supplies
+global_connect
+
+# Write the checkpoint
+write_db $result_dir/4_2_scan.odb
+puts "stitch: wrote $result_dir/4_2_scan.odb"
