@@ -53,3 +53,12 @@ stage was not reached.
      - -
      - -
      - 289.5 x 411.8 um die, 51,199 cells synthesized
+   * - `tile_route_01 <tile_route_01/record.rst>`_
+     - agu_tile
+     - GDS, full sign-off (PASS)
+     - +10.2
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 4,624 um2 of cells, 55.1% of 95.7 x 88.3 um

@@ -15,10 +15,11 @@ block of BF16 scores every 128 cycles. It is built in ASAP7 for 1.06 GHz
 left column mirrored, and the centre column with the SRAMs (run
 top_place_01). The picture shows mostly the power grid.*
 
-**Status: not signed off.** Both levels are built at full size through
-detailed placement and meet the clock there. No level has passed a full
-`signoff` run. Issue-level status and the open items are listed below; the
-figures come from the runs named, recorded at or before commit `c9cfc68`.
+**Status: the unit is not signed off.** The array tile `agu_tile` is routed
+to GDS and gives SIGNOFF PASS (run tile_route_01). The top level `agu` is
+built at full size through detailed placement and meets the clock there, but
+has no clock tree, routing or full `signoff` run yet. Issue-level status and the open items are listed below; the
+figures come from the runs named, recorded at or before the commit that adds runs/tile_route_01.
 
 ## Targets and results
 
@@ -27,16 +28,17 @@ means not measured yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns | tile: worst slack +4.9 ps after placement; top: +36.4 ps after placement (ideal clocks) | tile_place_01, top_place_01 |
-| Hold at FF | >= 0 | - | - |
+| Core clock at SS, setup | 0.943 ns | tile: +10.2 ps routed and extracted; top: +36.4 ps after placement (ideal clocks) | tile_route_01, top_place_01 |
+| Hold at FF | >= 0 | tile: +5.8 ps | tile_route_01 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile_route_01 |
 | Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
-| Tile utilization | <= 58% | 52.1% (placed) | tile_place_01 |
-| Tile outline | about 90 x 83 um | 96.822 x 89.370 um | tile_place_01 |
+| Tile utilization | <= 58% | 55.1% (routed) | tile_route_01 |
+| Tile outline | about 90 x 83 um | 96.822 x 89.370 um | tile_route_01 |
 | Channels between tiles | <= 10 um | 8.02 um (floorplan) | top_place_01 |
 | Die outline | about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_place_01 |
 | Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized | tile_place_01, top_place_01 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | - | - |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.22% (1.53 mV); top not measured | tile_route_01 |
 | SLVT share per level | <= 25% | 0% at both levels after placement | tile_place_01, top_place_01 |
 | Reserved M7 tracks clear | no wire of the unit | clear on the placed top (202 stripes, 28,886 via landings) | top_place_01 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 19/20 | mutants_01 |
@@ -63,9 +65,10 @@ Closed, with the runs above:
 
 Open:
 
-- Clock trees, routing, GDS, hand-off views and a full `signoff` run at each
-  level. The tile's back end is in progress and not yet recorded; the top has
-  not been routed.
+- The top's clock tree, routing, GDS, hand-off views and full `signoff` run.
+  The routed tile was built before the last change to `flow/place.tcl`
+  (scan_en under case analysis in global placement), so `make signoff` from a
+  clean checkout places it again; that rebuild has not been run.
 - The project's own checks for flat timing, clock-tree slew, skew at the top
   and channel widths are not written yet, and the scan shift simulation has
   not run on a final netlist (`signoff/pending`).
@@ -101,6 +104,8 @@ Other targets:
 | `make tile-check` | floorplan and scan check of the placed tile |
 | `make top-place TILE_VIEW_DB=build/agu_tile/4_2_scan.odb` | top synthesis, floorplan, power grid and placement, on tile views of the stitched tile |
 | `make tile-scan` | scan chains of the placed tile |
+| `make tile-final tile-gds` | clock tree, routing, fill, final database and GDS of the tile |
+| `make tile-signoff` | full `signoff` run of the tile |
 
 Build results go to `build/`, which is not kept in the repository. Each stage
 is redone when the content of its inputs changes.
