@@ -184,25 +184,27 @@ $(TILE_DIR)/4_2_scan.odb: $(TILE_STAMPS)/stitch | $(KIT_LIBS)
 	$(TILE_ENV) $(TILE_SCAN_ENV) $(TIMER) $(OPENROAD_RUN) flow/stitch.tcl 2>&1 | tee $(TILE_DIR)/4_2_scan.log
 
 # Clock tree, timing repair at both corners
+# Hold is repaired in shift mode too, the only mode that times scan_en.
+TILE_SHIFT_SDC := constraints/agu_tile_shift.sdc
 tile-cts: $(TILE_DIR)/4_3_cts.odb
 
 $(TILE_STAMPS)/cts: $(TILE_DIR)/4_2_scan.odb FORCE
-	$(call restamp,$@,$< flow/cts.tcl flow/reports.tcl $(TILE_SDC_FILES) $(PLATFORM_TCL),$(TILE_SDC) $(PLATFORM_DIR))
+	$(call restamp,$@,$< flow/cts.tcl flow/reports.tcl $(TILE_SDC_FILES) $(TILE_SHIFT_SDC) $(PLATFORM_TCL),$(TILE_SDC) $(PLATFORM_DIR))
 
 $(TILE_DIR)/4_3_cts.odb: $(TILE_STAMPS)/cts | $(KIT_LIBS)
 	@echo "make: clock tree of $(TILE)"
-	$(TILE_ENV) SDC=$(TILE_SDC) $(TIMER) $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TILE_DIR)/4_3_cts.log
+	$(TILE_ENV) SDC=$(TILE_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) $(TIMER) $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TILE_DIR)/4_3_cts.log
 
 # Global routing and repair
 .PHONY: tile-grt
 tile-grt: $(TILE_DIR)/5_1_grt.odb
 
 $(TILE_STAMPS)/grt: $(TILE_DIR)/4_3_cts.odb FORCE
-	$(call restamp,$@,$< flow/global_route.tcl flow/reports.tcl $(TILE_SDC_FILES) $(PLATFORM_TCL),$(TILE_SDC) $(PLATFORM_DIR))
+	$(call restamp,$@,$< flow/global_route.tcl flow/reports.tcl $(TILE_SDC_FILES) $(TILE_SHIFT_SDC) $(PLATFORM_TCL),$(TILE_SDC) $(PLATFORM_DIR))
 
 $(TILE_DIR)/5_1_grt.odb: $(TILE_STAMPS)/grt | $(KIT_LIBS)
 	@echo "make: global routing of $(TILE)"
-	$(TILE_ENV) SDC=$(TILE_SDC) $(TIMER) $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(TILE_DIR)/5_1_grt.log
+	$(TILE_ENV) SDC=$(TILE_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) $(TIMER) $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(TILE_DIR)/5_1_grt.log
 
 # Detailed routing and antenna check
 .PHONY: tile-route tile-fill

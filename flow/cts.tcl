@@ -1,15 +1,14 @@
 # Clock tree
 
 source flow/platform.tcl
+source flow/reports.tcl
 set result_dir $::env(RESULT_DIR)
 set sdc $::env(SDC)
+set shift_sdc $::env(SHIFT_SDC)
 
 read_db $result_dir/4_2_scan.odb
 read_kit_liberty {slow fast}
 read_sdc $sdc
-
-# Leave scan_en free, as in placement, so that shift paths get hold repair
-unset_case_analysis [get_ports scan_en]
 
 # Set parasitics, layers and cells
 # The tree is estimated on M5, the upper of its two layers, at about
@@ -43,25 +42,39 @@ detailed_placement
 
 # Read the constraints again against the built tree
 # The port budgets now count from the registers' mean clock arrival.
+# scan_en stays under the functional mode's case analysis, as in sign-off:
+# the scan inputs' hold checks are timed all the same, and the enable's own
+# paths, which the shift mode times at 10 ns, do not steer repair.
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-source flow/reports.tcl
 report_clock_skew -setup
 report_clock_skew -hold
 report_corner_slack "cts before repair"
 
 # Repair setup, then hold at both corners
 # Hold keeps 10 ps in hand: flat timing at the top reads hold inside a
-# tile a few ps worse than the tile alone.
+# tile a few ps worse than the tile alone. Most hold repair is on the scan
+# inputs, where 15 ps took 1,500 more buffers than 10 ps.
 set setup_margin 5
 set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Repair hold in shift mode
+# Only this mode times scan_en, whose paths to the flops' SE pins and the
+# clock gates' test enables start 20 ps after the mean clock edge. The
+# functional constraints are read back afterwards.
+read_sdc $shift_sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+report_corner_slack "cts shift before repair"
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_corner_slack "cts shift after repair"
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # Legalize
 detailed_placement

@@ -4,12 +4,12 @@ source flow/platform.tcl
 source flow/reports.tcl
 set result_dir $::env(RESULT_DIR)
 set sdc $::env(SDC)
+set shift_sdc $::env(SHIFT_SDC)
 
 read_db $result_dir/4_3_cts.odb
 read_kit_liberty {slow fast}
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Set layers, parasitics and cells
@@ -42,6 +42,15 @@ set hold_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Repair hold in shift mode, then return to the functional constraints
+read_sdc $shift_sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_corner_slack "global route shift after repair"
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $result_dir/5_1_congestion_timing.rpt

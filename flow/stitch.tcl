@@ -13,19 +13,33 @@ source flow/scan_stitch.tcl
 
 # Buffer the scan ports
 # The stitch joins each scan_in port straight to a flop's SI and each
-# scan_out port straight to a flop's QN. Both ports switch in shift mode, so
-# each gets a buffer of its own at the pin, as every other port has.
+# scan_out port straight to a flop's QN. These ports and scan_en switch in
+# shift mode, so each gets a buffer of its own at the pin, as every other
+# port has. Placement leaves scan_en without one, because buffer_ports skips
+# an input under case analysis. A port that already drives a lone buffer
+# keeps it.
 set port_buffer BUFx2_ASAP7_75t_R
 set buffered 0
 foreach bterm [$block getBTerms] {
-  if {![string match {scan_in\[*} [$bterm getName]] && ![string match {scan_out\[*} [$bterm getName]]} {
+  set port [$bterm getName]
+  if {![string match {scan_in\[*} $port] && ![string match {scan_out\[*} $port] && $port ne "scan_en"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1 \
+      && [cell_kind [[[lindex $loads 0] getInst] getMaster]] eq "buffer"} {
     continue
   }
   set box [$bterm getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  set net_name [[$bterm getNet] getName]
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  insert_buffer -buffer_cell $port_buffer -net [get_nets $net_name] -location $location \
+  set name [string map {[ _ ] {}} $port]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location \
     -buffer_name ${name}_buffer -net_name ${name}_port
   incr buffered
 }

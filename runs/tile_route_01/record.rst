@@ -4,7 +4,7 @@ Tile back end and first full sign-off run
 This run took ``agu_tile`` from its placed database through scan stitching,
 clock tree, routing, fill and GDS (``make tile-final tile-gds``), with the
 pins on the west edge, and then ran ``signoff run signoff/agu_tile.toml`` in
-full. The databases were built before ``flow/place.tcl`` kept ``scan_en``
+full. The first two runs used databases built before ``flow/place.tcl`` kept ``scan_en``
 under case analysis in global placement (commit ``c9cfc68``); a rebuild from
 the committed flow places the tile again and can differ slightly.
 
@@ -47,3 +47,17 @@ flops each), and the floorplan check passed on the final database.
 The second full run, with the bench fix and ``--record``, ended
 ``SIGNOFF PASS agu_tile: 26 passed`` (``signoff_full2.txt``); its main
 figures are in ``runs/signoff.csv``.
+
+A third run rebuilt the tile from placement with the committed
+``flow/place.tcl``, which keeps ``scan_en`` under case analysis. It exposed
+two faults in the later stages. The clock-tree stage still freed ``scan_en``
+and timed its buffer chain at the functional clock (setup WNS -640.6 ps, all
+on ``scan_en``). ``buffer_ports`` skips an input under case analysis, so
+``scan_en`` drove 14 SE pins straight from the pin, and shift-mode hold missed
+by 21.5 ps at SS and 11.4 ps at FF. The tree and route stages now keep the
+functional case analysis and also repair hold in shift mode, and the scan
+stage buffers ``scan_en`` with the scan ports. Shift hold then read +19.0 ps
+(SS) and +7.3 ps (FF). The full run on this layout ended ``SIGNOFF PASS
+agu_tile`` with setup +12.8 ps at SS and hold +7.3 ps at FF, 55.6%
+utilization and IR drop 0.23%. ``runs/signoff.csv`` still holds the second
+run's figures, which lie within the record check's 2%.

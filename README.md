@@ -66,9 +66,9 @@ Closed, with the runs above:
 Open:
 
 - The top's clock tree, routing, GDS, hand-off views and full `signoff` run.
-  The routed tile was built before the last change to `flow/place.tcl`
-  (scan_en under case analysis in global placement), so `make signoff` from a
-  clean checkout places it again; that rebuild has not been run.
+  The tile was rebuilt from placement with the committed flow and passed
+  again (setup +12.8 ps, hold +7.3 ps); a build from a clean checkout has not
+  been run.
 - The project's own checks for flat timing, clock-tree slew, skew at the top
   and channel widths are not written yet, and the scan shift simulation has
   not run on a final netlist (`signoff/pending`).
