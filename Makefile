@@ -345,39 +345,23 @@ TOP_ENV := DESIGN=$(TOP) RESULT_DIR=$(TOP_DIR) THREADS=$(THREADS)
 .PHONY: tile-views top-synth top-floorplan top-pdn top-gpl top-place top-image top-check-m7 top-check-m7-fails
 
 # Tile views
-# The abstract and the timing views come from the tile's latest database,
-# the placed one until the routed tile exists. Each timing view is written
-# in a session of its own corner. The shift-mode SDC is used because it
-# leaves scan_en free: the views then keep the scan arcs, which the top's
-# shift mode times, besides every functional arc.
-TILE_VIEW_DB ?= $(TILE_DIR)/4_place.odb
-TILE_VIEW_SDC := constraints/agu_tile_shift.sdc
-TILE_VIEW_DIR := $(TOP_DIR)/tile
+# The top reads the routed tile's hand-off views: its abstract, and a
+# timing view for each corner, each written in a session of its own corner
+# from the shift-mode SDC, which leaves scan_en free so that the views keep
+# the scan arcs besides every functional arc.
+TILE_VIEW_DIR := $(TILE_HANDOFF_DIR)
 TILE_LEF := $(TILE_VIEW_DIR)/$(TILE).lef
-TILE_VIEW_CORNERS := slow fast typical
-TILE_LIBS := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
-TILE_VIEW_ENV := DESIGN=$(TILE) RESULT_DIR=$(TILE_VIEW_DIR) DB_IN=$(TILE_VIEW_DB) SDC=$(TILE_VIEW_SDC)
-tile-views: $(TILE_LEF) $(TILE_LIBS)
-
-$(TOP_STAMPS)/tile_views: $(TILE_VIEW_DB) FORCE
-	$(call restamp,$@,$< flow/tile_abstract.tcl $(TILE_VIEW_SDC) constraints/agu_tile_common.tcl $(PLATFORM_TCL),$(TILE_VIEW_DB) $(PLATFORM_DIR))
-
-$(TILE_LEF): $(TOP_STAMPS)/tile_views
-	@mkdir -p $(@D)
-	$(TILE_VIEW_ENV) VIEW=lef $(OPENROAD_RUN) flow/tile_abstract.tcl
-
-$(TILE_VIEW_DIR)/$(TILE)_%.lib: $(TOP_STAMPS)/tile_views | $(KIT_LIBS)
-	@mkdir -p $(@D)
-	$(TILE_VIEW_ENV) VIEW=$* $(OPENROAD_RUN) flow/tile_abstract.tcl
+TILE_LIBS := $(foreach code,SS FF TT,$(TILE_VIEW_DIR)/$(TILE)_$(code).lib)
+tile-views: tile-handoff
 
 # Macro views
 SRAM_MASTERS := fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64
 SRAM_LEFS := $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SRAM_LIBS := $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 TOP_MACRO_ENV = MACRO_LEFS="$(SRAM_LEFS) $(TILE_LEF)" \
-  MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_slow.lib" \
-  MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_fast.lib" \
-  MACRO_LIBS_TYPICAL="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_typical.lib"
+  MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_SS.lib" \
+  MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_FF.lib" \
+  MACRO_LIBS_TYPICAL="$(SRAM_LIBS) $(TILE_VIEW_DIR)/$(TILE)_TT.lib"
 
 # Synthesis
 # The tile and the SRAMs stay black boxes. The SRAMs come in as Liberty
@@ -411,7 +395,7 @@ TOP_FLOORPLAN_FILES := flow/top_floorplan.tcl flow/top_pins.tcl $(PLATFORM_TCL)
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 
-$(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v $(TILE_LEF) $(TILE_VIEW_DIR)/$(TILE)_slow.lib FORCE
+$(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v $(TILE_LEF) $(TILE_VIEW_DIR)/$(TILE)_SS.lib FORCE
 	$(call restamp,$@,$(TOP_DIR)/1_synth.v $(TILE_LEF) $(TOP_FLOORPLAN_FILES),$(SRAM_MASTERS) $(PLATFORM_DIR))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan | $(KIT_LIBS)
@@ -465,7 +449,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_STAMPS)/place | $(KIT_LIBS)
 top-image: $(TOP_DIR)/3_place.png
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/4_place.odb flow/layout_image.tcl
-	DB_IN=$< IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -gui flow/layout_image.tcl
+	DB_IN=$< IMAGE=$@ $(OPENROAD_RUN) flow/layout_image.tcl
 
 # Reserved M7 tracks
 # The check reads any stage of the top (TOP_M7_DB) and lists every M7
@@ -486,6 +470,145 @@ top-check-m7-fails: $(TOP_DIR)/3_pdn.odb
 	  > $(TOP_DIR)/m7_planted.log 2>&1; status=$$?; cat $(TOP_DIR)/m7_planted.log; \
 	  test $$status -ne 0 && grep -q "special wire VDD (5.760 1.000) (5.792 100.000) on the reserved line at x = 5.776" $(TOP_DIR)/m7_planted.log
 	@echo "make: the reserved-track check failed on the planted stripe, as it must"
+
+# Scan chains
+# Fifteen chains of the core clock on scan_in[62:48] and scan_out[62:48],
+# and one of the ring clock on scan_in[63] and scan_out[63], stitched in
+# placement order. Chains 0 to 47 run inside the tiles.
+TOP_SCAN_ENV := SCAN_CHAINS="clk:15 ring_clk:1" SCAN_PORT_OFFSET=48 SCAN_REPORT=$(TOP_DIR)/4_2_scan_chains.rpt
+TOP_SHIFT_SDC := constraints/agu_shift.sdc
+TOP_BACK_FILES := flow/top_common.tcl flow/reports.tcl $(TOP_SDC_FILES) $(TILE_LIBS) $(PLATFORM_TCL)
+
+.PHONY: top-scan top-cts top-grt top-route top-fill top-final top-reports top-gds top-final-image
+top-scan: $(TOP_DIR)/4_2_scan.odb
+
+$(TOP_STAMPS)/stitch: $(TOP_DIR)/4_place.odb FORCE
+	$(call restamp,$@,$< flow/top_stitch.tcl flow/scan_stitch.tcl $(PLATFORM_TCL),$(TOP_SCAN_ENV) $(PLATFORM_DIR))
+
+$(TOP_DIR)/4_2_scan.odb: $(TOP_STAMPS)/stitch | $(KIT_LIBS)
+	@echo "make: scan chains of $(TOP)"
+	$(TOP_ENV) $(TOP_SCAN_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_stitch.tcl 2>&1 | tee $(TOP_DIR)/4_2_scan.log
+
+# Clock trees, timing repair at both corners
+top-cts: $(TOP_DIR)/4_3_cts.odb
+
+$(TOP_STAMPS)/cts: $(TOP_DIR)/4_2_scan.odb FORCE
+	$(call restamp,$@,$< flow/top_cts.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR))
+
+$(TOP_DIR)/4_3_cts.odb: $(TOP_STAMPS)/cts | $(KIT_LIBS)
+	@echo "make: clock trees of $(TOP)"
+	$(TOP_ENV) $(TOP_MACRO_ENV) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	  $(TIMER) $(OPENROAD_RUN) flow/top_cts.tcl 2>&1 | tee $(TOP_DIR)/4_3_cts.log
+
+# Global routing and repair
+top-grt: $(TOP_DIR)/5_1_grt.odb
+
+$(TOP_STAMPS)/grt: $(TOP_DIR)/4_3_cts.odb FORCE
+	$(call restamp,$@,$< flow/top_global_route.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/grt | $(KIT_LIBS)
+	@echo "make: global routing of $(TOP)"
+	$(TOP_ENV) $(TOP_MACRO_ENV) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	  $(TIMER) $(OPENROAD_RUN) flow/top_global_route.tcl 2>&1 | tee $(TOP_DIR)/5_1_grt.log
+
+# Detailed routing
+top-route: $(TOP_DIR)/5_2_route.odb
+
+$(TOP_STAMPS)/route: $(TOP_DIR)/5_1_grt.odb FORCE
+	$(call restamp,$@,$< flow/top_route.tcl flow/top_common.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
+	@echo "make: detailed routing of $(TOP)"
+	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_DIR)/5_2_route.log
+
+# Row fill
+top-fill: $(TOP_DIR)/5_3_fill.odb
+
+$(TOP_STAMPS)/fill: $(TOP_DIR)/5_2_route.odb FORCE
+	$(call restamp,$@,$< flow/fill.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TOP_DIR)/5_3_fill.odb: $(TOP_STAMPS)/fill
+	@echo "make: row fill of $(TOP)"
+	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/fill.tcl 2>&1 | tee $(TOP_DIR)/5_3_fill.log
+
+# Final database, netlist, DEF and parasitics
+top-final: $(TOP_DIR)/6_final.odb
+
+$(TOP_STAMPS)/final: $(TOP_DIR)/5_3_fill.odb FORCE
+	$(call restamp,$@,$< flow/finish.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+
+$(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
+	@echo "make: final database of $(TOP)"
+	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(TOP_DIR)/6_final.log
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+
+# Timing reports, one session for each mode and corner
+TOP_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast typical,$(TOP_DIR)/6_report_$(mode)_$(corner).rpt))
+TOP_HANDOFF_DIR := $(TOP_DIR)/views
+top-reports: $(TOP_REPORTS)
+
+$(TOP_DIR)/6_report_%.rpt: $(TOP_DIR)/6_final.odb flow/final_report.tcl flow/reports.tcl $(TOP_SDC_FILES) $(TILE_LIBS) | $(KIT_LIBS)
+	@mkdir -p $(TOP_HANDOFF_DIR)
+	$(TOP_ENV) $(TOP_MACRO_ENV) MODE=$(call report_mode,$*) CORNER=$(call report_corner,$*) \
+	  SDC=constraints/agu_$(call report_mode,$*).sdc \
+	  $(if $(filter slow,$(call report_corner,$*)),SDC_OUT=$(TOP_HANDOFF_DIR)/$(TOP)_$(call report_mode,$*).sdc) \
+	  $(OPENROAD_RUN) flow/final_report.tcl 2>&1 | tee $(TOP_DIR)/6_report_$*.log
+
+# GDS
+# The tile's GDS and the kit's cell layouts are merged. The kit's SRAMs
+# have no layout, so their cells stay empty, which is the only warning
+# that the merge may give.
+TOP_GDS_ALLOW := fake.*
+top-gds: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS) $(SRAM_LEFS) $(abspath $(TILE_LEF)) \
+	  --reference-dir $(TOP_DIR)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(TILE_DIR)/6_final.gds
+	@echo "make: GDS of $(TOP)"
+	GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW)' $(TIMER) klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS) $(TILE_DIR)/6_final.gds" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/6_gds.log
+	! grep "ERROR\|WARNING" $(TOP_DIR)/6_gds.log | grep -v "LEF Cell 'fake[a-z0-9_]*' ignored. Matches GDS_ALLOW_EMPTY"
+
+# Hand-off views
+# As for the tile, each Liberty view is written in a session of its own
+# corner, from the shift-mode SDC, which keeps the scan arcs.
+TOP_HANDOFF_ENV = DESIGN=$(TOP) RESULT_DIR=$(TOP_HANDOFF_DIR) DB_IN=$(TOP_DIR)/6_final.odb \
+  SPEF=$(TOP_DIR)/6_final.spef CLOCK_TREE=1 SDC=$(TOP_SHIFT_SDC) $(TOP_MACRO_ENV)
+TOP_HANDOFF_LIBS := $(foreach code,SS TT FF,$(TOP_HANDOFF_DIR)/$(TOP)_$(code).lib)
+.PHONY: top-handoff
+top-handoff: $(TOP_HANDOFF_DIR)/$(TOP).lef $(TOP_HANDOFF_LIBS) $(TOP_HANDOFF_DIR)/$(TOP).spef \
+  $(TOP_HANDOFF_DIR)/$(TOP).v $(TOP_DIR)/6_report_func_slow.rpt $(TOP_DIR)/6_report_shift_slow.rpt
+
+$(TOP_HANDOFF_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.odb flow/top_abstract.tcl
+	@mkdir -p $(@D)
+	$(TOP_HANDOFF_ENV) VIEW=lef $(OPENROAD_RUN) flow/top_abstract.tcl
+
+$(TOP_HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.odb flow/top_abstract.tcl $(TOP_SDC_FILES) $(TILE_LIBS) | $(KIT_LIBS)
+	@mkdir -p $(@D)
+	$(TOP_HANDOFF_ENV) VIEW=$(view_corner_$*) $(OPENROAD_RUN) flow/top_abstract.tcl \
+	  2>&1 | tee $(TOP_HANDOFF_DIR)/$(TOP)_$*.log
+	mv $(TOP_HANDOFF_DIR)/$(TOP)_$(view_corner_$*).lib $@
+
+$(TOP_HANDOFF_DIR)/$(TOP).spef: $(TOP_DIR)/6_final.spef
+	cp $< $@
+
+$(TOP_HANDOFF_DIR)/$(TOP).v: $(TOP_DIR)/6_final.v
+	cp $< $@
+
+# Layout pictures of the routed top, full size and for the README
+top-final-image: $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final_small.png
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/layout_image.tcl
+	DB_IN=$< IMAGE=$@ $(OPENROAD_RUN) flow/layout_image.tcl
+
+$(TOP_DIR)/6_final_small.png: $(TOP_DIR)/6_final.odb flow/layout_image.tcl
+	DB_IN=$< IMAGE=$@ IMAGE_WIDTH=420 $(OPENROAD_RUN) flow/layout_image.tcl
 
 # ---------------------------------------------------------------------------
 

@@ -7,9 +7,15 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set report $result_dir/6_report_${mode}_$corner.rpt
 
-# Load one corner with the extracted parasitics
+# Load one corner, the macros' views and the extracted parasitics
 read_db $result_dir/6_final.odb
 read_kit_liberty [list $corner]
+set macro_libs MACRO_LIBS_[string toupper $corner]
+if {[info exists ::env($macro_libs)]} {
+  foreach lib $::env($macro_libs) {
+    read_liberty -corner $corner $lib
+  }
+}
 read_spef $result_dir/6_final.spef
 
 # Read the mode's constraints against the built tree

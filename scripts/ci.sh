@@ -39,11 +39,12 @@ signoff_step() {
 step model python3 model/test_agu_model.py
 step cases python3 tests/cases/gen_cases.py --check
 
-# Function at both levels, in the background while the tile is placed
-signoff_step build/signoff/ci_tile_function signoff/agu_tile.toml --only lock,design,bench,mutants \
+# Function, mutants and coverage at both levels, in the background while
+# the tile is placed
+signoff_step build/signoff/ci_tile_function signoff/agu_tile.toml --only lock,design,bench,mutants,coverage \
   >build/ci/tile_function.log 2>&1 &
 tile_function=$!
-signoff_step build/signoff/ci_top_function signoff/agu.toml --only lock,design,bench,mutants \
+signoff_step build/signoff/ci_top_function signoff/agu.toml --only lock,design,bench,mutants,coverage \
   >build/ci/top_function.log 2>&1 &
 top_function=$!
 

@@ -63,6 +63,13 @@ modes = ["shift"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
+# SRAM power for the drop analysis, as the specification gives it: 4 mW
+# for each single-port macro and 3 mW for each two-port one
+[power]
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram7_128x64 = 4.0
+macro_mw.fakeregfile_128x64 = 3.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/agu_func.sdc"]
@@ -94,3 +101,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and chains are stitched after placement"
+
+# Clock-domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_chain.config_request", "u_ring.u_core_port.config_acknowledge", "u_ring.u_core_port.status_request", "u_ring.u_chain.status_acknowledge"]
+reason = "four-phase handshake: each request and acknowledge is one register into a two-flop cdc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_chain.config_data", "u_ring.u_core_port.status_data"]
+reason = "held data of the handshake, stable from before its request rises until its acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset enters through its own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers' first stages are scan flops that also take the chain's data; the shift is tested by the project's scan shift simulation"
