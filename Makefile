@@ -610,6 +610,10 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/layout_image.tcl
 $(TOP_DIR)/6_final_small.png: $(TOP_DIR)/6_final.odb flow/layout_image.tcl
 	DB_IN=$< IMAGE=$@ IMAGE_WIDTH=420 $(OPENROAD_RUN) flow/layout_image.tcl
 
+# Own sign-off checks, flat timing and make signoff
+include flow/flat.mk
+include flow/checks.mk
+
 # ---------------------------------------------------------------------------
 
 .PHONY: all clean-tile

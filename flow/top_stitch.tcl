@@ -16,10 +16,10 @@ source flow/scan_stitch.tcl
 # scan_out port straight to a flop's QN. These ports and scan_en switch in
 # shift mode, so each gets a buffer of its own at the pin, as every other
 # port has. Placement leaves scan_en without one, because buffer_ports skips
-# an input under case analysis. A port that already drives a lone buffer
-# keeps it. A scan_out buffer drives the port alone: the last flop of a
-# chain also has functional loads, which stay on the flop's own net rather
-# than behind a buffer at the die's edge.
+# an input under case analysis. A port that already drives a lone buffer,
+# or is driven by one, keeps it. A scan_out buffer drives the port alone:
+# the last flop of a chain also has functional loads, which stay on the
+# flop's own net rather than behind a buffer at the die's edge.
 set port_buffer BUFx2_ASAP7_75t_R
 set port_master [[ord::get_db] findMaster $port_buffer]
 set buffered 0
@@ -37,6 +37,11 @@ foreach bterm [$block getBTerms] {
   }
   if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1 \
       && [cell_kind [[[lindex $loads 0] getInst] getMaster]] eq "buffer"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {[$bterm getIoType] eq "OUTPUT" && [llength $loads] == 0 && $driver ne "NULL" \
+      && [cell_kind [[$driver getInst] getMaster]] eq "buffer"} {
     continue
   }
   set box [$bterm getBBox]
@@ -62,6 +67,36 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 puts "stitch: buffered $buffered scan ports with $port_buffer"
+
+# Drive each tile output from a buffer beside its pin
+# The tile's output budgets assume about 6 fF at each pin. Its scan outputs
+# cross up to 200 um of the top to their ports, and with 20 fF on the pin
+# the tile's clock-to-output at the slow corner grew from 454 to 543 ps.
+set tile_buffer BUFx4_ASAP7_75t_L
+set tile_outputs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "agu_tile"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set macro_box [$inst getBBox]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set buffer_x [expr {$pin_x - 2000}]
+    } else {
+      set buffer_x [expr {$pin_x + 1000}]
+    }
+    set name [string map {[ _ ] {} / _} [$inst getName]_[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $tile_buffer -net [get_nets [[$iterm getNet] getName]] \
+      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name ${name}_buffer -net_name ${name}_out
+    incr tile_outputs
+  }
+}
+puts "stitch: buffered $tile_outputs tile outputs with $tile_buffer"
 
 # Legalize the new buffers
 detailed_placement

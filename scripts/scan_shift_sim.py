@@ -383,18 +383,21 @@ class Design:
     def trace(self, name, port_bit, path=""):
         """Follows a chain from an output port bit back to an input port bit.
 
-        Returns (flops, inversions, input port bit, first flop, last flop)."""
+        Returns (flops, inversions, input port bit, first flop, last flop,
+        blocks), where blocks lists each instance of a netlist module that
+        the chain passes as (instance, module, output pin, input pin, flops)."""
         module = self.modules[name]
         find, drivers, pins = self.prepare(name)
         net = find(port_bit)
         flops = 0
         inversions = 0
         first = last = None
+        blocks = []
         seen = set()
         while True:
             base = net.split("[")[0]
             if module.direction.get(base) == "input" and base in module.ports:
-                return flops, inversions, net, first, last
+                return flops, inversions, net, first, last, blocks[::-1]
             if net in seen:
                 raise ValueError(f"the chain of {path}{port_bit} loops at net {net}")
             seen.add(net)
@@ -404,11 +407,13 @@ class Design:
             if not driver:
                 raise ValueError(f"net {path}{net} on the chain of {port_bit} has no driver (after {flops} flops)")
             if len(driver) > 1:
-                raise ValueError(f"net {path}{net} on the chain of {port_bit} has {len(driver)} drivers")
+                named = ", ".join(f"{path}{item[0]} pin {item[2]}" for item in driver[:4])
+                raise ValueError(f"net {path}{net} on the chain of {port_bit} has {len(driver)} drivers ({named})")
             instance, cell, pin = driver[0]
             connections = pins[instance]
             if cell in self.modules:
                 inner = self.trace(cell, pin, f"{path}{instance}/")
+                blocks.append((instance, cell, pin, inner[2], inner[0]))
                 flops += inner[0]
                 inversions += inner[1]
                 last = last or (inner[4] and f"{instance}/{inner[4]}")
@@ -499,7 +504,9 @@ def main():
     parser.add_argument("inputs", nargs="+", help="netlists (.v), or one stitched database (.odb) to write out first")
     parser.add_argument("--top", required=True, help="top module")
     parser.add_argument("--model", action="append", default=[], help="behavioural model of a macro (repeatable)")
-    parser.add_argument("--chains", help="chain report of the stitching step, to compare lengths with")
+    parser.add_argument("--chains", action="append", default=[], metavar="[MODULE=]REPORT",
+                        help="chain report of the stitching step, to compare lengths with; with MODULE=, "
+                             "the report of a block whose netlist is linked in (repeatable)")
     parser.add_argument("--clocks", default="clk ring_clk", help="clock ports, all driven by the shift clock")
     parser.add_argument("--work", default="build/dft/scan_shift", help="work folder")
     parser.add_argument("--seed", type=int, default=1)
@@ -572,12 +579,13 @@ def main():
             fail(f"{arguments.top} has no port {port}")
     outputs = port_bits(top, "scan_out")
     expected = {}
+    blocks_of = {}
     errors = []
     traced = 0
     for bit in outputs:
         index = int(bit.split("[")[1].rstrip("]")) if "[" in bit else 0
         try:
-            flops, inversions, source, first, last = design.trace(arguments.top, bit)
+            flops, inversions, source, first, last, blocks = design.trace(arguments.top, bit)
         except ValueError as error:
             errors.append(f"chain {index}: {error}")
             continue
@@ -585,6 +593,7 @@ def main():
             errors.append(f"chain {index}: scan_out[{index}] leads back to {source}, not scan_in[{index}]")
             continue
         expected[index] = (flops, inversions % 2, first, last)
+        blocks_of[index] = blocks
         traced += flops
     total, plain = design.scan_flops(arguments.top)
     say(f"{len(outputs)} chains, {len(expected)} traced in the netlist, {traced} of {total} scan flops on them")
@@ -593,18 +602,52 @@ def main():
     if not errors and traced != total:
         errors.append(f"{total - traced} scan flops are on no chain")
 
-    # Compare with the stitching report
-    if arguments.chains:
-        if not os.path.isfile(arguments.chains):
-            fail(f"chain report {arguments.chains} does not exist")
-        with open(arguments.chains) as handle:
+    # Read the stitching reports
+    # A report names the chains stitched in one module, by the index of
+    # their scan ports, with their lengths.
+    reports = {}
+    for entry in arguments.chains:
+        owner, _, path = entry.rpartition("=")
+        owner = owner or arguments.top
+        if owner not in modules:
+            fail(f"chain report {path} is given for module {owner}, which is not in the netlists")
+        if not os.path.isfile(path):
+            fail(f"chain report {path} does not exist")
+        lengths = {}
+        with open(path) as handle:
             for line in handle:
                 fields = line.split()
                 if len(fields) >= 4 and fields[0].isdigit() and fields[2].isdigit():
-                    index, flops = int(fields[0]), int(fields[2])
-                    if index in expected and expected[index][0] != flops:
-                        errors.append(f"chain {index}: {expected[index][0]} flops in the netlist, {flops} in the report")
-        say(f"lengths compared with {arguments.chains}")
+                    lengths[int(fields[0])] = int(fields[2])
+        if not lengths:
+            fail(f"chain report {path} lists no chain")
+        reports[owner] = lengths
+        say(f"{len(lengths)} chains of {owner} in {path}")
+
+    # Compare every chain with the reports
+    # A chain's own flops are those outside the blocks that it passes. Each
+    # block must be entered and left on the ports of one of its own chains,
+    # with that chain's length.
+    for index in sorted(expected):
+        own = expected[index][0]
+        for instance, cell, out_pin, in_pin, flops in blocks_of[index]:
+            own -= flops
+            if cell not in reports:
+                continue
+            inner = int(out_pin.split("[")[1].rstrip("]")) if "[" in out_pin else 0
+            if in_pin != out_pin.replace("scan_out", "scan_in"):
+                errors.append(f"chain {index}: passes {instance} from {in_pin} to {out_pin}, not one of its chains")
+            elif inner not in reports[cell]:
+                errors.append(f"chain {index}: passes chain {inner} of {instance}, which its report does not list")
+            elif reports[cell][inner] != flops:
+                errors.append(f"chain {index}: chain {inner} of {instance} has {flops} flops in the netlist, "
+                              f"{reports[cell][inner]} in its report")
+        if arguments.top in reports:
+            listed = reports[arguments.top].get(index, 0)
+            if own != listed:
+                errors.append(f"chain {index}: {own} flops of {arguments.top} in the netlist, {listed} in the report")
+    if reports:
+        say(f"lengths compared with {len(reports)} chain reports")
 
     # Write the stimulus
     # Each chain gets its own random bit stream, long enough to fill the
@@ -701,16 +744,31 @@ endmodule
         else:
             seen = next(((delay, polarity) for delay in range(cycles - 64) for polarity in (0, 1)
                          if shows(delay, polarity)), None)
+        if seen:
+            shown = f"the pattern after {seen[0]} shifts, {'inverted' if seen[1] else 'true'}"
+        else:
+            values = set(column[cycles // 2:])
+            if values <= {"0"} or values <= {"1"}:
+                shown = f"no pattern, stuck at {values.pop()}"
+            elif values - {"0", "1"}:
+                shown = "no pattern, unknown values"
+            else:
+                shown = "no copy of the pattern"
         if index not in expected:
-            text = f"after {seen[0]} shifts" if seen else "never"
-            errors.append(f"chain {index}: not traced, and scan_out[{index}] shows the pattern {text}")
+            errors.append(f"chain {index}: not traced, and scan_out[{index}] shows {shown}")
             continue
         flops, polarity, first, last = expected[index]
         if seen != (flops, polarity):
-            shown = f"after {seen[0]} shifts, {'inverted' if seen[1] else 'true'}" if seen else "never"
-            errors.append(f"chain {index}: {flops} flops, but scan_out[{index}] shows the pattern {shown}")
+            if seen and seen[0] < flops:
+                shown += f" ({flops - seen[0]} bits lost)"
+            elif seen and seen[0] > flops:
+                shown += f" ({seen[0] - flops} bits more)"
+            errors.append(f"chain {index}: {flops} flops, but scan_out[{index}] shows {shown}")
             continue
-        say(f"chain {index}: {flops} flops, pattern at scan_out[{index}] after {flops} shifts, "
+        parts = [f"{instance} chain {pin.split('[')[1].rstrip(']') if '[' in pin else 0}"
+                 for instance, _, pin, _, _ in blocks_of[index]]
+        through = f", through {', '.join(parts)}" if parts else ""
+        say(f"chain {index}: {flops} flops{through}, pattern at scan_out[{index}] after {flops} shifts, "
             f"{'inverted' if polarity else 'true'} ({first} .. {last})")
 
     for error in errors:

@@ -19,14 +19,19 @@ if {![file isfile $input]} {
 puts "slvt: reading $input"
 
 # Count the masters of a database
+# A database also gives each master's class, which sorts out macros,
+# hardened blocks and physical cells without relying on names.
 array unset count
+array unset class
 if {[string match *.odb $input]} {
   if {[catch {read_db $input} message]} {
     fail "cannot read $input: $message"
   }
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    incr count([[$inst getMaster] getName])
+    set master [$inst getMaster]
+    incr count([$master getName])
+    set class([$master getName]) [$master getType]
   }
   set top [$block getName]
 } else {
@@ -115,11 +120,14 @@ foreach flavour {SL L R SRAM} {
   set flavour_count($flavour) 0
 }
 foreach master [lsort [array names count]] {
-  if {![regexp {_ASAP7_75t_(SL|L|R|SRAM)$} $master -> flavour]} {
+  set type [expr {[info exists class($master)] ? $class($master) : ""}]
+  if {[string match BLOCK* $type] || [string match PAD* $type] || [string match COVER* $type] \
+      || ![regexp {_ASAP7_75t_(SL|L|R|SRAM)$} $master -> flavour]} {
     lappend excluded "$master $count($master)"
     continue
   }
-  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+  if {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type] \
+      || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
     lappend physical "$master $count($master)"
     continue
   }
@@ -140,6 +148,9 @@ foreach {flavour label} {SL SLVT L LVT R RVT SRAM SRAM} {
 }
 puts "slvt: fill, tap and decap (not counted): [expr {[llength $physical] ? [join $physical {, }] : {none}}]"
 puts "slvt: macros and blocks (not counted): [expr {[llength $excluded] ? [join $excluded {, }] : {none}}]"
+if {[llength $excluded]} {
+  puts "slvt: the cells inside a hardened block count at the block's own level"
+}
 
 set share [expr {100.0 * $flavour_count(SL) / $logic}]
 if {$share > $limit_pct} {
