@@ -54,6 +54,10 @@ proc place_sequence {sequence edge layer anchor_port anchor track_offset track_p
         set location [list [expr {$depth / 2.0}] $along]
         set size [list $depth 0.032]
       }
+      east {
+        set location [list [expr {$die_width - $depth / 2.0}] $along]
+        set size [list $depth 0.032]
+      }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     lappend placed_pins $name
@@ -85,11 +89,14 @@ place_sequence $north north M5 clk [expr {$die_width / 2.0}] $m5_offset $m5_pitc
 set south [ports_like score_valid score_ready score_last {score_data*}]
 place_sequence $south south M5 [lindex $south 65] [expr {$die_width / 2.0}] $m5_offset $m5_pitch 2 8
 
-# Place each tile row's scan ports on the west edge below the row
-# West pins run horizontally, on M6. They sit in the channel under their
+# Place each tile's scan ports on its column's edge below its row
+# Side pins run horizontally, on M6. They sit in the channel under their
 # tile row (the south band under the last row), so that their wires and
 # any buffers on them run in the channel and not over a tile. Tile t
-# carries chains 6t to 6t+5, and row r holds tiles r and r+4.
+# carries chains 6t to 6t+5, and row r holds tiles r and r+4. The right
+# column's ports are on the east edge: on the west edge their wires crossed
+# the whole die, about 200 um, and missed the scan ports' functional-mode
+# budget by up to 96 ps at global routing.
 set m6_offset 0.016
 set m6_pitch 0.064
 foreach row {0 1 2 3} {
@@ -99,13 +106,13 @@ foreach row {0 1 2 3} {
   } else {
     set below 0.0
   }
-  set sequence {}
-  foreach tile_index [list $row [expr {$row + 4}]] {
+  foreach tile_index [list $row [expr {$row + 4}]] edge {west east} {
+    set sequence {}
     for {set bit [expr {6 * $tile_index}]} {$bit < 6 * $tile_index + 6} {incr bit} {
       lappend sequence "scan_in\[$bit\]" "scan_out\[$bit\]"
     }
+    place_sequence $sequence $edge M6 [lindex $sequence 6] [expr {($bottom + $below) / 2.0}] $m6_offset $m6_pitch 2 8
   }
-  place_sequence $sequence west M6 [lindex $sequence 12] [expr {($bottom + $below) / 2.0}] $m6_offset $m6_pitch 2 8
 }
 
 # Place the ring, the scan enable and the top's own chains in the north band
