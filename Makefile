@@ -521,15 +521,31 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 	@echo "make: detailed routing of $(TOP)"
 	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_DIR)/5_2_route.log
 
+# Routed ECO: repeat the clock wires that still miss the slew limit
+# One session measures the routed tree at the typical corner and lists the
+# loads, and a second inserts the buffers and routes them.
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/5_2_eco.odb
+
+$(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
+	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR))
+
+$(TOP_DIR)/5_2_eco.odb: $(TOP_STAMPS)/eco | $(KIT_LIBS)
+	@echo "make: routed ECO of $(TOP)"
+	$(TOP_ENV) $(TOP_MACRO_ENV) SDC=$(TOP_SDC) ECO_STEP=measure \
+	  $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/5_2_eco_measure.log
+	$(TOP_ENV) $(TOP_MACRO_ENV) SDC=$(TOP_SDC) ECO_STEP=repair \
+	  $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/5_2_eco.log
+
 # Row fill
 top-fill: $(TOP_DIR)/5_3_fill.odb
 
-$(TOP_STAMPS)/fill: $(TOP_DIR)/5_2_route.odb FORCE
-	$(call restamp,$@,$< flow/fill.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+$(TOP_STAMPS)/fill: $(TOP_DIR)/5_2_eco.odb FORCE
+	$(call restamp,$@,$< flow/top_fill.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
 
 $(TOP_DIR)/5_3_fill.odb: $(TOP_STAMPS)/fill
 	@echo "make: row fill of $(TOP)"
-	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/fill.tcl 2>&1 | tee $(TOP_DIR)/5_3_fill.log
+	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_fill.tcl 2>&1 | tee $(TOP_DIR)/5_3_fill.log
 
 # Final database, netlist, DEF and parasitics
 top-final: $(TOP_DIR)/6_final.odb

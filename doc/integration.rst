@@ -91,7 +91,7 @@ boundary.
      - 4 ns each way against ``ring_clk``
    * - scan
      - ``scan_en``, ``scan_in[63:0]``, ``scan_out[63:0]``
-     - west
+     - west, and east for chains 24 to 47 (tiles 4 to 7)
      - used in the ``shift`` mode only
 
 

@@ -372,8 +372,10 @@ SRAMs follow the same rule. Macros get halos and soft blockages over their
 channels.
 
 The projection and cache streams, ``clk`` and ``rst_n`` enter on the north
-edge at the centre column. The scores leave on the south edge. The ring and
-the scan ports are on the west edge.
+edge at the centre column. The scores leave on the south edge. The ring, the scan
+enable, the top's own chains and the left tile column's chains are on the
+west edge, and the right tile column's chains on the east edge. Each tile's
+chain ports sit in the channel under its row, next to the tile.
 
 .. list-table::
    :header-rows: 1
