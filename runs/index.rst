@@ -62,3 +62,12 @@ stage was not reached.
      - 0
      - 0
      - 4,624 um2 of cells, 55.1% of 95.7 x 88.3 um
+   * - `top_route_01 <top_route_01/record.rst>`_
+     - agu
+     - GDS, full sign-off (FAIL)
+     - -17.3
+     - -107.5
+     - -18.8 (FF)
+     - 0
+     - @DRC@
+     - 88,680 um2 of cells at global routing, 289.5 x 411.8 um die

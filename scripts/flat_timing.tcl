@@ -296,10 +296,30 @@ proc judge {label ends report} {
 }
 
 # Time every path of the mode
+# Paths from or to a port are reported but not judged here. Their budgets
+# count from the mean clock arrival of the registers in the session, which
+# in a flat run takes in the tiles' registers as well, while the top's own
+# sign-off counts from the top's registers alone, as the budgets are meant.
+# The sign-off run of the top judges those paths.
 file delete $report_dir/paths.rpt
 foreach {side check} {max setup min hold} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -slack_max 1e30 -sort_by_slack]
-  judge "$check $mode $corner" $ends $report_dir/paths.rpt
+  set register_ends {}
+  set port_ends {}
+  foreach end $ends {
+    set path_start [get_full_name [get_property $end startpoint]]
+    set path_end [get_full_name [$end pin]]
+    if {[string first / $path_start] < 0 || [string first / $path_end] < 0} {
+      lappend port_ends $end
+    } else {
+      lappend register_ends $end
+    }
+  }
+  judge "$check $mode $corner" $register_ends $report_dir/paths.rpt
+  if {[llength $port_ends]} {
+    progress [format "%-30s worst %8s ps over %d port endpoints, judged by the top's sign-off" \
+      "$check ports" [ps [[lindex $port_ends 0] slack]] [llength $port_ends]]
+  }
 }
 progress "timed every path"
 
@@ -323,7 +343,13 @@ if {[llength $instances]} {
   file delete $report_dir/boundary.rpt
   foreach {direction pins} [list "into $block" $inputs "out of $block" $outputs] {
     foreach {side check} {max setup min hold} {
-      set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1000000 -slack_max 1e30 -sort_by_slack]
+      set ends {}
+      foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1000000 -slack_max 1e30 -sort_by_slack] {
+        if {[string first / [get_full_name [get_property $end startpoint]]] >= 0 \
+            && [string first / [get_full_name [$end pin]]] >= 0} {
+          lappend ends $end
+        }
+      }
       judge "$check $direction" $ends $report_dir/boundary.rpt
       set worst_of {}
       foreach end $ends {

@@ -9,39 +9,42 @@ by 16 keys, split over eight hardened tiles (`agu_tile`), produces one 64 x 16
 block of BF16 scores every 128 cycles. It is built in ASAP7 for 1.06 GHz
 (0.943 ns) at the slow corner, with its own Yosys and OpenROAD flow.
 
-![Placed top level](runs/top_place_01/agu_place.png)
+![Routed top level](runs/top_route_01/agu_final.png)
 
-*The top level `agu` after detailed placement: eight tiles in two columns, the
-left column mirrored, and the centre column with the SRAMs (run
-top_place_01). The picture shows mostly the power grid.*
+*The routed top level `agu`: eight tiles in two columns, the left column
+mirrored, and the centre column with the SRAMs (run top_route_01). The
+picture shows mostly the power grid.*
 
 **Status: the unit is not signed off.** The array tile `agu_tile` is routed
 to GDS and gives SIGNOFF PASS (run tile_route_01). The top level `agu` is
-built at full size through detailed placement and meets the clock there, but
-has no clock tree, routing or full `signoff` run yet. Issue-level status and the open items are listed below; the
-figures come from the runs named, recorded at or before the commit that adds runs/tile_route_01.
+routed to GDS with no router violation, and its first full `signoff` run
+fails on slew, setup, hold and port-register skew (run top_route_01); each
+miss stands in `signoff/pending` with its figure. The figures below come from
+the runs named, recorded in the commit that adds runs/top_route_01.
 
 ## Targets and results
 
-SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty. A dash
-means not measured yet.
+SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns | tile: +10.2 ps routed and extracted; top: +36.4 ps after placement (ideal clocks) | tile_route_01, top_place_01 |
-| Hold at FF | >= 0 | tile: +5.8 ps | tile_route_01 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile_route_01 |
+| Core clock at SS, setup | 0.943 ns | tile +12.8 ps; top -17.3 ps (19 endpoints), -19.5 ps at two scan outputs | tile_route_01, top_route_01 |
+| Hold at FF | >= 0 | tile +7.3 ps; top -18.8 ps (15 endpoints) | tile_route_01, top_route_01 |
+| Worst flat slack across the levels | >= 0 | see runs/top_route_01 (own parasitics) | top_route_01 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks); top FAIL | tile_route_01, top_route_01 |
 | Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
-| Tile utilization | <= 58% | 55.1% (routed) | tile_route_01 |
-| Tile outline | about 90 x 83 um | 96.822 x 89.370 um | tile_route_01 |
-| Channels between tiles | <= 10 um | 8.02 um (floorplan) | top_place_01 |
-| Die outline | about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_place_01 |
-| Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized | tile_place_01, top_place_01 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.22% (1.53 mV); top not measured | tile_route_01 |
-| SLVT share per level | <= 25% | 0% at both levels after placement | tile_place_01, top_place_01 |
-| Reserved M7 tracks clear | no wire of the unit | clear on the placed top (202 stripes, 28,886 via landings) | top_place_01 |
+| Tile utilization | <= 58% | 55.6% (routed, taps counted) | tile_route_01 |
+| Tile outline | about 90 x 83 um | 96.822 x 89.370 um, 8,653 um2 | tile_route_01 |
+| Channels between tiles | <= 10 um | 8.022 um, all six (routed top) | top_route_01 |
+| Die outline | about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_route_01 |
+| Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized; top 70,802 placed standard cells | first_synthesis, top_route_01 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.23% (1.60 mV); top see runs/top_route_01 | tile_route_01, top_route_01 |
+| SLVT share per level | <= 25% | tile 0%, top 0.55% | tile_route_01, top_route_01 |
+| Reserved M7 tracks clear | no wire of the unit | clear on the routed top (2,443 signal wire shapes on M7) | top_route_01 |
+| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top | 241.5 ps spread at SS (within the top's own registers), tiles 1, 2, 3, 5 and 7 53 to 116 ps late | top_route_01 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 19/20 | mutants_01 |
+| Coverage | 90% of lines and branches | tile 100% and 98.0%; top passes | tile_route_01, top_route_01 |
 
 The top's own logic came out at 51,199 cells against the planned 19,000,
 mostly in the rotation path (about 36,000 cells, 11,700 flops of vector,
@@ -57,26 +60,39 @@ Closed, with the runs above:
   unit with the ten SRAMs, clock gates and synchronizers behind wrappers.
 - The testbench: twelve runs in about 21 s, every score checked, eight scores
   a cycle sustained across a query-block switch at 256 key blocks.
-- Constraints for both levels and both modes, and the flow through detailed
-  placement at both levels, meeting 0.943 ns at SS with ideal clocks.
-- CI (`make ci`): function and mutants at both levels, the tile through
-  placement with its floorplan check, the top's netlist, and the early
-  sign-off runs of both levels.
+- Constraints for both levels and both modes, and the flow from RTL to GDS
+  and hand-off views at both levels.
+- The tile: SIGNOFF PASS on its routed layout.
+- The top: scan chains (15 on `clk`, one on `ring_clk`), clock trees with the
+  SRAMs on the register tree, routing with no violation, GDS, and a full
+  `signoff` run. The scan shift simulation passes through all 64 chains of
+  the final top with the tile's netlist linked in (55,507 flops), and the
+  channel, SLVT and reserved-track checks pass on the routed top.
+- CI (`make ci`): function, mutants and coverage at both levels, the tile
+  through placement with its floorplan check, the top's netlist, and the
+  early sign-off runs of both levels.
 
-Open:
+Open (`signoff/pending`):
 
-- The top's clock tree, routing, GDS, hand-off views and full `signoff` run.
-  The tile was rebuilt from placement with the committed flow and passed
-  again (setup +12.8 ps, hold +7.3 ps); a build from a clean checkout has not
-  been run.
-- The project's own checks for flat timing, clock-tree slew, skew at the top
-  and channel widths are not written yet, and the scan shift simulation has
-  not run on a final netlist (`signoff/pending`).
+- The top's slew, setup and hold misses, which need a repair pass on the
+  routed database (a routed ECO stage exists for long clock wires only).
+- The port registers' clock skew (up to 119 ps from their mean at SS against
+  47 ps) and the clock skew across the levels: the tiles of the lower rows
+  are clocked up to 116 ps after the top's registers, whose own clock spread
+  is 241.5 ps at SS. Both need a rework of the top's clock tree.
+- Flat timing across the levels: hold misses of a few ps into `u_tile7` and
+  inside the top at FF.
 - Three mutants survive, each with its reason (runs/mutants_01).
-- Coverage is not in CI yet; it joins at RTL freeze, which has not been
-  declared.
 - The top's cell count is well above the plan, and its centre column is dense
   in the north and sparse in the south (runs/first_synthesis).
+
+Not measured by the project: the SDC sets no clock-path slew limit, so there
+is no own clock-slew script; sign-off's clocks check holds every clock pin
+to 60 ps at the typical corner, and passed that item on both levels.
+
+RTL freeze is declared from the commit that adds runs/top_route_01. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message and in runs/.
 
 ## Using the repository
 
@@ -90,7 +106,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit tests, re-checks the generated test cases, runs
-`signoff run --only lock,design,bench,mutants` at both levels, carries the
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, carries the
 tile through global placement and `signoff run --early`, places the tile and
 holds it to the floorplan and scan targets, synthesizes the top and runs
 `signoff run --early` on its netlist, and runs the four-state reset check. It
@@ -102,10 +118,15 @@ Other targets:
 |---|---|
 | `make tile-place` | tile synthesis, floorplan, scan swap, power grid, placement and picture |
 | `make tile-check` | floorplan and scan check of the placed tile |
-| `make top-place TILE_VIEW_DB=build/agu_tile/4_2_scan.odb` | top synthesis, floorplan, power grid and placement, on tile views of the stitched tile |
-| `make tile-scan` | scan chains of the placed tile |
-| `make tile-final tile-gds` | clock tree, routing, fill, final database and GDS of the tile |
-| `make tile-signoff` | full `signoff` run of the tile |
+| `make tile-final tile-gds tile-handoff` | the tile's scan chains, clock tree, routing, fill, final database, GDS and hand-off views |
+| `make top-place` | top synthesis, floorplan, power grid and placement, on the routed tile's views |
+| `make top-final top-gds top-handoff` | the top's scan chains, clock trees, routing, routed ECO, fill, final database, GDS and hand-off views |
+| `make signoff` | builds both levels, runs `signoff` on each and every own check, and prints a summary |
+| `make flat-timing top-skew` | flat timing and clock skew across the levels, from the sign-off runs' netlists and parasitics |
+| `make top-scan-sim top-check-channels top-slvt top-check-m7` | the top's scan shift, channel and utilization, SLVT and reserved-track checks |
+
+Each own check has a target ending in `-fails` that shows it failing on a
+bad input.
 
 Build results go to `build/`, which is not kept in the repository. Each stage
 is redone when the content of its inputs changes.
