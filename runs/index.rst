@@ -69,5 +69,5 @@ stage was not reached.
      - -107.5
      - -18.8 (FF)
      - 0
-     - @DRC@
+     - 0
      - 88,680 um2 of cells at global routing, 289.5 x 411.8 um die

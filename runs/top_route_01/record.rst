@@ -109,6 +109,35 @@ log)::
     FAIL  clocks       13 of 16 items passed
             fail port_skew/func/SS/clk: 0.11863 ns (at most 0.04715), u_cache_rd/border_scale[11]$_DFFE_PP_/CLK at 0.6785, mean 0.5599; 322 of 996 port registers over
 
+It ended ``SIGNOFF FAIL agu (not signed off): 26 passed; failed: slack,
+clocks, electrical``. The run read the pending list from before the rows for
+these misses were added, so it counted them as failures; its figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, extracted parasitics)
+     - Value
+   * - Setup slack, SS
+     - -19.5 ps (output), -17.3 ps (registers)
+   * - Hold slack, FF / TT
+     - -18.8 / -10.1 ps
+   * - Clock latency, skew, clock-pin slew
+     - 560 ps, 242 ps among the top's registers, 43.2 ps at TT (limit 60)
+   * - Static IR drop
+     - 12.1 mV, 1.73% (limit 2%)
+   * - Power on the workload
+     - 184.9 mW, tiles included
+   * - Router violations, DRC, LVS
+     - 0, 0, pass
+   * - Cells, top and in all
+     - 70,802 placed in the top, 258,764 over both levels
+   * - Utilization of the top's core
+     - 74.9%, the tiles and SRAMs counted
+   * - Coverage of the RTL, mutants caught
+     - 100% of lines, 99.5% of branches; 93.3%
+
 The slew misses sit on nets that detailed routing made longer than global
 routing had estimated, and no repair ran on the routed database. The setup
 misses lie on the same nets, and the hold misses on the right column's scan
@@ -146,3 +175,25 @@ The skew table at SS (``skew.txt``) shows each tile's registers within
 16 ps of each other, so the offsets come from the top's tree: the tiles of the
 lower rows sit at the end of the longest branches, which the tree builder
 balanced against the gated branches and which the repeaters then lengthened.
+
+Flat timing
+-----------
+
+``make flat-timing`` timed the top's final netlist with each tile's netlist
+linked in, the top's own extracted SPEF and each tile's sign-off SPEF, one
+corner and mode per session (``flat_timing.txt``). The first version judged
+every path, and the port paths failed by up to 60.8 ps at SS: in a flat
+session the port budgets count from the mean clock arrival over the tiles'
+registers as well, which the tiles' late clocks move by about 50 ps. The
+script now reports the port paths and leaves them to the top's sign-off,
+which counts from the top's registers as the budgets are meant, and judges
+the register-to-register paths.
+
+At SS the register paths miss by 17.3 ps on 17 endpoints, the same
+``u_qbuf_write`` paths that sign-off reports, and one path into ``u_tile3``
+misses by 0.6 ps. At FF hold misses by 11.0 ps on 10 endpoints inside the top
+(scan inputs of ``u_key_scale``) and by 7.0 ps into ``u_tile7``
+(``port_query`` from ``u_repeat3``), paths that the top's own sign-off times
+only through the tile's Liberty view. The shift-mode sessions of this
+version had not ended when this record was written; the first version's
+shift sessions read the same hold misses at FF and no setup miss.

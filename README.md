@@ -30,8 +30,8 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 |---|---|---|---|
 | Core clock at SS, setup | 0.943 ns | tile +12.8 ps; top -17.3 ps (19 endpoints), -19.5 ps at two scan outputs | tile_route_01, top_route_01 |
 | Hold at FF | >= 0 | tile +7.3 ps; top -18.8 ps (15 endpoints) | tile_route_01, top_route_01 |
-| Worst flat slack across the levels | >= 0 | see runs/top_route_01 (own parasitics) | top_route_01 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks); top FAIL | tile_route_01, top_route_01 |
+| Worst flat slack across the levels | >= 0 | setup -17.3 ps at SS, hold -11.0 ps at FF (register paths, own SPEF of the top); across the tile boundary -0.6 ps setup into u_tile3, -7.0 ps hold into u_tile7 | top_route_01 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 checks); top FAIL on slack, clocks and electrical, 26 checks passed (DRC, LVS, routing, IR, equivalence, crossings among them) | tile_route_01, top_route_01 |
 | Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
 | Tile utilization | <= 58% | 55.6% (routed, taps counted) | tile_route_01 |
@@ -39,12 +39,12 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 | Channels between tiles | <= 10 um | 8.022 um, all six (routed top) | top_route_01 |
 | Die outline | about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_route_01 |
 | Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized; top 70,802 placed standard cells | first_synthesis, top_route_01 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.23% (1.60 mV); top see runs/top_route_01 | tile_route_01, top_route_01 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.23% (1.60 mV); top 1.73% (12.1 mV), SRAMs at 4 and 3 mW | tile_route_01, top_route_01 |
 | SLVT share per level | <= 25% | tile 0%, top 0.55% | tile_route_01, top_route_01 |
 | Reserved M7 tracks clear | no wire of the unit | clear on the routed top (2,443 signal wire shapes on M7) | top_route_01 |
 | Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top | 241.5 ps spread at SS (within the top's own registers), tiles 1, 2, 3, 5 and 7 53 to 116 ps late | top_route_01 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 19/20 | mutants_01 |
-| Coverage | 90% of lines and branches | tile 100% and 98.0%; top passes | tile_route_01, top_route_01 |
+| Coverage | 90% of lines and branches | tile 100% and 98.0%; top 100% and 99.5% | tile_route_01, top_route_01 |
 
 The top's own logic came out at 51,199 cells against the planned 19,000,
 mostly in the rotation path (about 36,000 cells, 11,700 flops of vector,
