@@ -20,7 +20,7 @@ to GDS and gives SIGNOFF PASS (run tile_route_01). The top level `agu` is
 routed to GDS with no router violation, and its first full `signoff` run
 fails on slew, setup, hold and port-register skew (run top_route_01); each
 miss stands in `signoff/pending` with its figure. The figures below come from
-the runs named, recorded in the commit that adds runs/top_route_01.
+the runs named, recorded in commit 42e6261.
 
 ## Targets and results
 
@@ -90,9 +90,9 @@ Not measured by the project: the SDC sets no clock-path slew limit, so there
 is no own clock-slew script; sign-off's clocks check holds every clock pin
 to 60 ps at the typical corner, and passed that item on both levels.
 
-RTL freeze is declared from the commit that adds runs/top_route_01. From
-there on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message and in runs/.
+RTL freeze is declared from commit 42e6261, which records the top's first
+full pass. From there on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message and in runs/.
 
 ## Using the repository
 
