@@ -82,6 +82,13 @@ Open (`signoff/pending`):
   is 241.5 ps at SS. Both need a rework of the top's clock tree.
 - Flat timing across the levels: hold misses of a few ps into `u_tile7` and
   inside the top at FF.
+- The routed ECO stage measured the clock slews without the extracted
+  parasitics in the timer, so it repeated nothing (runs/top_route_01).
+- The tile's scan stage still puts each `scan_out` buffer ahead of the last
+  flop's functional loads, which the top's stage no longer does. The tile
+  meets its timing with it.
+- `make signoff` has not been run from a clean checkout. The figures come
+  from the stage-by-stage runs named above.
 - Three mutants survive, each with its reason (runs/mutants_01).
 - The top's cell count is well above the plan, and its centre column is dense
   in the north and sparse in the south (runs/first_synthesis).
