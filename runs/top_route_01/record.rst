@@ -194,6 +194,6 @@ At SS the register paths miss by 17.3 ps on 17 endpoints, the same
 misses by 0.6 ps. At FF hold misses by 11.0 ps on 10 endpoints inside the top
 (scan inputs of ``u_key_scale``) and by 7.0 ps into ``u_tile7``
 (``port_query`` from ``u_repeat3``), paths that the top's own sign-off times
-only through the tile's Liberty view. The shift-mode sessions of this
-version had not ended when this record was written; the first version's
-shift sessions read the same hold misses at FF and no setup miss.
+only through the tile's Liberty view. In shift mode the register paths
+meet setup at both corners (+741.3 ps at SS) and hold at SS (+4.2 ps), and
+miss hold at FF by the same 11.0 ps and 7.0 ps.
