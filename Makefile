@@ -522,38 +522,51 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_DIR)/5_2_route.log
 
 # Routed repair
-# One session extracts the routed wires and lists the far clock loads at
-# the typical corner, a second reads both and repairs slew, setup and hold,
-# and a third routes the changed nets again.
+# Each round has three sessions: one extracts the routed wires, a second
+# reads them, times the tiles' clock branches on them and repairs slew,
+# setup and hold, and a third routes the changed nets again. A second round
+# repairs what the first round's route left (run top_eco_01: the first
+# round's hold buffers and rerouted nets left -4.9 ps of hold at FF, which
+# its own extraction read as sign-off did).
+TOP_ECO_ROUNDS ?= 2
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_2_eco.odb
 
 # $(call eco_route,ENVIRONMENT,EDITED DB,ROUTED DB,LOG)
-# A router stop on a pin without access point (DRT-1231) is met by up to
-# two more attempts, each routing the nets of the pins named so far again.
+# The first attempt routes only the changed nets. If the router stops on a
+# pin without access point (DRT-1231), the second routes the whole block
+# again from its global routes. Each attempt keeps its log.
 define eco_route
-pins=""; for attempt in 1 2 3; do \
-  $(1) DB_IN=$(2) DB_OUT=$(3) ECO_STEP=route ECO_NO_ACCESS="$$pins" \
-    $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl > $(4) 2>&1; status=$$?; \
-  tail -n 5 $(4); \
+for attempt in 1 2; do \
+  full=$$([ $$attempt -eq 2 ] && echo 1 || echo 0); \
+  $(1) DB_IN=$(2) DB_OUT=$(3) ECO_STEP=route ECO_FULL_ROUTE=$$full \
+    $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl > $(4).$$attempt 2>&1; status=$$?; \
+  cp $(4).$$attempt $(4); tail -n 5 $(4); \
   [ $$status -eq 0 ] && break; \
-  found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(4)); \
-  [ -n "$$found" ] || exit 1; \
-  echo "make: $$found had no access point, routing its net again"; pins="$$pins $$found"; \
+  grep -q 'DRT-1231' $(4) || exit 1; \
+  echo "make: $$(grep -m1 -o 'Pin .* does not have access point' $(4)), routing the whole block again"; \
 done; test -f $(3)
 endef
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
-	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR))
+	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_STAMPS)/eco | $(KIT_LIBS)
-	@echo "make: routed repair of $(TOP)"
-	$(TOP_ENV) $(TOP_MACRO_ENV) SDC=$(TOP_SDC) ECO_STEP=extract \
-	  $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/5_2_eco_extract.log
-	$(TOP_ENV) $(TOP_MACRO_ENV) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) ECO_STEP=repair \
-	  $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/5_2_eco.log
-	rm -f $@
-	$(call eco_route,$(TOP_ENV),$(TOP_DIR)/5_2_eco_edit.odb,$@,$(TOP_DIR)/5_2_eco_route.log)
+	@echo "make: routed repair of $(TOP), $(TOP_ECO_ROUNDS) rounds"
+	rm -f $@ $(TOP_DIR)/5_2_eco_r*.odb
+	db=$(TOP_DIR)/5_2_route.odb; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  echo "make: routed repair round $$round from $$db"; \
+	  $(TOP_ENV) $(TOP_MACRO_ENV) DB_IN=$$db SDC=$(TOP_SDC) ECO_STEP=extract \
+	    $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl > $(TOP_DIR)/5_2_eco_r$${round}_extract.log 2>&1 || exit 1; \
+	  tail -n 3 $(TOP_DIR)/5_2_eco_r$${round}_extract.log; \
+	  $(TOP_ENV) $(TOP_MACRO_ENV) DB_IN=$$db SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) ECO_STEP=repair \
+	    $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl > $(TOP_DIR)/5_2_eco_r$${round}.log 2>&1 || exit 1; \
+	  grep -E '^(slack|eco: [0-9]+ new)' $(TOP_DIR)/5_2_eco_r$${round}.log; \
+	  $(call eco_route,$(TOP_ENV),$(TOP_DIR)/5_2_eco_edit.odb,$(TOP_DIR)/5_2_eco_r$${round}.odb,$(TOP_DIR)/5_2_eco_r$${round}_route.log) || exit 1; \
+	  db=$(TOP_DIR)/5_2_eco_r$${round}.odb; \
+	done; \
+	cp $$db $@
 
 # Row fill
 # TOP_ECO=0 fills the routed database as it stands, without the routed

@@ -169,34 +169,17 @@ top-slvt-fails: $(TOP_SLVT_DB)
 	@echo "make: the SLVT check failed on the swapped copy"
 
 # ---------------------------------------------------------------------------
-# Routed repair stage's clock measurement
-# ---------------------------------------------------------------------------
-
-# Plant a long clock wire in a copy of the routed tile, a register moved
-# to the clock leaf farthest from it, and see the stage's extraction
-# session list that register among the far clock loads.
-ECO_PLANT_DIR := $(CHECKS_DIR)/eco_plant
-
-.PHONY: top-eco-fails
-top-eco-fails: $(TILE_DIR)/5_2_route.odb | kit
-	@mkdir -p $(ECO_PLANT_DIR)
-	PLANT_DIR=$(ECO_PLANT_DIR) DB_IN=$< $(OPENROAD_RUN) scripts/eco_plant.tcl 2>&1 | tee $(ECO_PLANT_DIR)/plant.log
-	rm -f $(ECO_PLANT_DIR)/planted.odb
-	$(call eco_route,DESIGN=$(TILE) RESULT_DIR=$(ECO_PLANT_DIR) MAX_ROUTE_LAYER=M5,$(ECO_PLANT_DIR)/planted_edit.odb,$(ECO_PLANT_DIR)/planted.odb,$(ECO_PLANT_DIR)/route.log)
-	DESIGN=$(TILE) RESULT_DIR=$(ECO_PLANT_DIR) DB_IN=$(ECO_PLANT_DIR)/planted.odb SDC=$(TILE_SDC) \
-	  MACRO_LIBS_TYPICAL= ECO_STEP=extract $(OPENROAD_RUN) flow/top_eco.tcl 2>&1 | tee $(ECO_PLANT_DIR)/extract.log
-	grep -F -x -f $(ECO_PLANT_DIR)/planted_pin.txt $(ECO_PLANT_DIR)/5_2_eco_loads.txt
-	@echo "make: the routed repair stage listed the planted clock load, as it must"
-
-# ---------------------------------------------------------------------------
 # make signoff
 # ---------------------------------------------------------------------------
 
 # Every level is built to GDS and its hand-off views, then signed off, then
-# the project's own checks run. Every step runs even after one fails, each
-# with its own log, and the summary ends in a failure if any step did not
-# pass. A sign-off run passes only with SIGNOFF PASS; SIGNOFF OPEN is shown
-# as open and fails the summary too.
+# the project's own checks run (scripts/signoff_steps.sh). Steps that do not
+# need each other run side by side: the tile's sign-off beside the top's
+# build, the checks that read only the layouts beside the top's sign-off.
+# Every step runs even after one fails, each with its own log, and the
+# summary ends in a failure if any step did not pass. A sign-off run passes
+# only with SIGNOFF PASS; SIGNOFF OPEN is shown as open and fails the
+# summary too.
 #
 # The steps call make through SIGNOFF_MAKE, not $(MAKE) itself, because make
 # runs any recipe that names $(MAKE) even under make -n, and a dry run would
@@ -208,38 +191,4 @@ TOP_SIGNOFF_RUN := signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_DIR); summary=$(SIGNOFF_DIR)/summary.txt; \
-	printf '%-20s %-6s %8s  %s\n' step result seconds note > $$summary; missed=""; \
-	step() { \
-	  name=$$1; shift; log=$(SIGNOFF_DIR)/$$name.log; start=$$SECONDS; \
-	  echo "signoff: $$name: $$*"; \
-	  if "$$@" > $$log 2>&1; then result=pass; else result=fail; fi; \
-	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -n 1); \
-	  case "$$1 $$verdict" in \
-	    "signoff SIGNOFF PASS") ;; \
-	    "signoff SIGNOFF OPEN") result=open ;; \
-	    signoff*) result=fail ;; \
-	  esac; \
-	  [ $$result = pass ] || missed="$$missed $$name"; \
-	  echo "signoff: $$name: $$result ($$((SECONDS - start)) s), log in $$log"; \
-	  [ $$result = pass ] || tail -n 15 $$log | sed 's/^/    /'; \
-	  printf '%-20s %-6s %8d  %s\n' $$name $$result $$((SECONDS - start)) "$$verdict" >> $$summary; \
-	}; \
-	step tile_build $(SIGNOFF_MAKE) tile-gds tile-handoff; \
-	step top_build $(SIGNOFF_MAKE) top-gds top-handoff; \
-	step tile_signoff $(TILE_SIGNOFF_RUN); \
-	step top_signoff $(TOP_SIGNOFF_RUN); \
-	step tile_scan_sim $(SIGNOFF_MAKE) tile-scan-sim; \
-	step top_scan_sim $(SIGNOFF_MAKE) top-scan-sim; \
-	step xcheck scripts/xcheck.sh --work $(CHECKS_DIR)/xcheck; \
-	step tile_slvt $(SIGNOFF_MAKE) tile-slvt; \
-	step top_slvt $(SIGNOFF_MAKE) top-slvt; \
-	step top_channels $(SIGNOFF_MAKE) top-check-channels; \
-	step top_m7 $(SIGNOFF_MAKE) top-check-m7 TOP_M7_DB=$(TOP_DIR)/6_final.odb; \
-	step flat_timing $(SIGNOFF_MAKE) flat-timing; \
-	step top_skew $(SIGNOFF_MAKE) top-skew; \
-	step handoff $(SIGNOFF_MAKE) handoff; \
-	step handoff_check $(SIGNOFF_MAKE) handoff-check; \
-	echo; cat $$summary; \
-	if [ -n "$$missed" ]; then echo "signoff: not passed:$$missed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	scripts/signoff_steps.sh $(SIGNOFF_DIR) "$(SIGNOFF_MAKE)" "$(TILE_SIGNOFF_RUN)" "$(TOP_SIGNOFF_RUN)"

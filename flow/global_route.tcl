@@ -36,9 +36,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $result_dir/5_1_congestion_design.rpt
 
-# Repair setup, then hold at both corners, with the margins of the tree stage
+# Repair setup, then hold at both corners
+# Setup keeps the tree stage's margin. Hold takes 15 ps: detailed routing
+# took about 4.5 ps from the 10 ps asked here (run tile_route_02 ended at
+# +5.5 ps at FF), and flat timing reads hold inside the tile 4 to 6 ps
+# worse than the tile alone, so the tile must end with at least 6 ps.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 15
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose

@@ -351,43 +351,6 @@ dict for {inst_name pins} $by_inst {
     [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }
 
-# Read the tiles' own insertion delay
-# A tile's registers are clocked, on average, midway between the view's
-# minimum and maximum clock tree paths after its clk pin.
-proc tile_insertion_ps {corner} {
-  set variable MACRO_LIBS_[string toupper $corner]
-  foreach lib_file $::env($variable) {
-    set stream [open $lib_file]
-    set text [read $stream]
-    close $stream
-    if {![regexp {library\s*\(\s*"?agu_tile} $text]} {
-      continue
-    }
-    regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit
-    set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
-    set paths {}
-    foreach kind {min max} {
-      if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-        error "cts: no ${kind}_clock_tree_path in $lib_file"
-      }
-      lappend paths [expr {$value * $scale}]
-    }
-    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-  }
-  error "cts: no agu_tile view in $variable"
-}
-
-# Measure the mean clock arrival of a clock's registers
-proc mean_register_arrival_ps {clock_name} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock_name -clock_pins] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
 # Place a clock buffer on a new net
 proc add_clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
@@ -453,9 +416,16 @@ foreach iterm $tile_pins {
 # register tree, ahead of every top register alike, bring the top's mean
 # arrival to within a margin of the latest tile's registers. The other
 # rows' branches then get delay of their own.
+#
+# The root's delay is judged on placement parasitics, the tile's pin
+# arrival plus the view's insertion delay against the top's mean: with it,
+# run top_route_02 set five buffers, and its routed top brought every tile
+# within about 11 ps of the top's mean with one or two fewer branch buffers
+# (run top_eco_01). Judged as routed instead (below), the loop asked for
+# seven, 54 ps more latency on every port path.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set insertion [tile_insertion_ps slow]
+set view_insertion [tile_insertion_ps slow]
 set delay_master BUFx4_ASAP7_75t_L
 set late_margin 20.0
 set root_delays 0
@@ -463,7 +433,7 @@ for {set round 0} {$round < 8} {incr round} {
   set latest 0.0
   foreach iterm $tile_pins {
     set arrival [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
-    set latest [expr {max($latest, $arrival + $insertion)}]
+    set latest [expr {max($latest, $arrival + $view_insertion)}]
   }
   set register_mean [mean_register_arrival_ps clk]
   puts [format "cts: top registers at %.1f ps, latest tile registers at %.1f ps (slow corner)" $register_mean $latest]
@@ -491,9 +461,20 @@ puts "cts: $root_delays delay buffers at the register trees' root"
 # see the clock the tile's own insertion delay earlier than the top's
 # registers. Delay buffers go into the branch at the tap, one a round,
 # until the next would overshoot.
-set register_mean [mean_register_arrival_ps clk]
+#
+# Both sides are judged as the routed top will read them. A tile's
+# registers stand at its pin's arrival plus the view's insertion delay and
+# the view's offset from flat timing. The top's registers read about 40 ps
+# earlier on routed wires than on placement parasitics (run top_route_02
+# at SS: a mean of 517.2 ps on sign-off's extraction against 557.3 ps
+# estimated, with the trunk and the tile pins within -14 to +17 ps), so
+# their estimated mean is taken 40 ps early. The routed repair stage times
+# the branches again on the extracted wires.
+set insertion [expr {$view_insertion + $tile_view_offset_ps}]
+set routed_register_offset -40.0
+set register_mean [expr {[mean_register_arrival_ps clk] + $routed_register_offset}]
 set target [expr {$register_mean - $insertion}]
-puts [format "cts: top registers at %.1f ps, tile insertion %.1f ps, tile pins wanted at %.1f ps (slow corner)" \
+puts [format "cts: top registers at %.1f ps, tile insertion %.1f ps, tile pins wanted at %.1f ps (slow corner, as routed)" \
   $register_mean $insertion $target]
 set stage_delay 30.0
 set delays {}

@@ -17,11 +17,23 @@ set block [ord::get_db_block]
 
 # Extract the routed wires
 # Extraction drops the router's patches from the database in memory, so a
-# session of its own extracts the parasitics and measures the clock at the
-# typical corner, and the repair session reads both into a fresh copy of
-# the database.
-set load_list $result_dir/5_2_eco_loads.txt
+# session of its own extracts the parasitics, and the repair session reads
+# them into a fresh copy of the database. The cut layers take the via
+# resistances of the kit's RC script, so that the extraction does not rest
+# on whatever cut values the technology file carries.
 if {$step eq "extract"} {
+  set vias 0
+  set stream [open $rc_script]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+      incr vias
+    }
+  }
+  close $stream
+  if {$vias == 0} {
+    error "eco: no via resistance in $rc_script"
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
@@ -33,47 +45,6 @@ if {$step eq "extract"} {
   set_propagated_clock [all_clocks]
   read_spef $spef
   report_clock_slew "routed, typical corner" 60
-
-  # Find clock loads far from their drivers
-  # A clock load more than 60 um from its driver whose slew at the typical
-  # corner is over 55 ps gets a buffer halfway along, against sign-off's
-  # 60 ps. Other long wires stay, since a buffer on one branch of the
-  # tree's upper levels would skew its two halves.
-  set max_distance [ord::microns_to_dbu [expr {[info exists ::env(ECO_FAR_UM)] ? $::env(ECO_FAR_UM) : 60}]]
-  set max_slew 55.0
-  set far {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found load_x load_y
-      set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
-      if {$distance <= $max_distance} {
-        continue
-      }
-      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set slew [get_property [get_pins $pin_name] slew_max]
-      puts [format "eco: %s is %.1f um from its driver, slew %.1f ps" $pin_name [ord::dbu_to_microns $distance] $slew]
-      if {$slew > $max_slew} {
-        lappend far [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  puts "eco: [llength $far] clock loads to repeat"
-  set channel [open $load_list w]
-  foreach entry $far {
-    puts $channel $entry
-  }
-  close $channel
   exit
 }
 
@@ -124,31 +95,142 @@ if {$step eq "repair"} {
   }
   global_route -start_incremental
 
-  # Repeat the far clock loads that the extraction session listed
-  set channel [open $load_list]
-  set far [split [string trim [read $channel]] "\n"]
-  close $channel
-  set index 0
-  foreach entry $far {
-    lassign $entry inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [[[$iterm getNet] getFirstOutput] getAvgXY] found driver_x driver_y
-    lassign [$iterm getAvgXY] found load_x load_y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $inst_name/$pin_name] \
-      -location [list [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]] \
-        [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]] \
-      -buffer_name clkbuf_eco_$index -net_name clknet_eco_$index
-    puts "eco: repeated $inst_name/$pin_name by clkbuf_eco_$index"
-    incr index
+  # Time each tile's branch on the extracted wires
+  # The tree stage timed the branches on placement parasitics, on which the
+  # top's registers read about 40 ps later than on the routed wires (run
+  # top_route_02), so the tiles came out late. A tile whose registers (pin
+  # arrival, plus the view's insertion delay and its offset from flat
+  # timing) stand more than half a delay stage after the top's mean loses
+  # a branch delay buffer; one more than half a stage before it gains one.
+  set insertion [expr {[tile_insertion_ps slow] + $tile_view_offset_ps}]
+  set delay_master BUFx4_ASAP7_75t_L
+  set tile_names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "agu_tile"} {
+      lappend tile_names [$inst getName]
+    }
   }
-  puts "eco: repeated $index far clock loads"
+  set tile_names [lsort $tile_names]
+  if {[llength $tile_names] == 0} {
+    error "eco: no agu_tile instance"
+  }
+  set tile_steps {}
+  for {set round 0} {$round < 6} {incr round} {
+    set register_mean [mean_register_arrival_ps clk]
+    set changed 0
+    foreach name $tile_names {
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      set offset [expr {$arrival + $insertion - $register_mean}]
+      set chain [tile_branch_delays $name]
+      set stage 27.0
+      if {[llength $chain]} {
+        set first [[lindex $chain 0] getName]
+        set stage [expr {[get_property [get_pins $first/Y] arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
+      }
+      puts [format "eco: round %d, %s registers %+.1f ps from the top's mean of %.1f ps, %d delay buffers of %.1f ps" \
+        $round $name $offset $register_mean [llength $chain] $stage]
+      # A tile moves one way only, so that a removal and an insertion never
+      # undo each other across rounds
+      set steps [expr {[dict exists $tile_steps $name] ? [dict get $tile_steps $name] : {}}]
+      if {$offset > $stage / 2.0 && [llength $chain] && "+1" ni $steps} {
+        # Take out the delay buffer next to the pin's buffer
+        set inst [lindex $chain 0]
+        set feed [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$out_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $feed
+        }
+        set inst_name [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        puts "eco: removed $inst_name from the branch of $name"
+        dict lappend tile_steps $name -1
+        incr changed
+      } elseif {$offset < -$stage / 2.0 && "-1" ni $steps} {
+        insert_buffer -buffer_cell $delay_master -load_pins [get_pins clkbuf_$name/A] \
+          -buffer_name clkdly_${name}_eco$round -net_name clkdly_net_${name}_eco$round
+        puts "eco: added a delay buffer to the branch of $name"
+        dict lappend tile_steps $name +1
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  foreach name $tile_names {
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    puts [format "eco: %s registers %+.1f ps from the top's mean after branch timing (%s)" $name \
+      [expr {$arrival + $insertion - [mean_register_arrival_ps clk]}] \
+      [expr {[dict exists $tile_steps $name] ? [join [dict get $tile_steps $name] { }] : "unchanged"}]]
+  }
+
+  # Strengthen the weak drivers of slew misses
+  # In run top_eco_01's first round, repair_design found 78 slew misses on
+  # the extracted wires and judged them fixed, but sign-off still read 49
+  # after the route, 41 of them behind BUFx2 to BUFx5 or INVx1 to INVx3 cells that
+  # drive 30 to 70 um of wire around the query SRAMs. While every net still
+  # has its extracted parasitics, each buffer or inverter that drives a pin
+  # over 85% of the slew limit at SS becomes the strongest of its kind, in
+  # its own threshold voltage.
+  set slew_limit_ps 320.0
+  set upsized 0
+  set seen {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < 0.85 * $slew_limit_ps} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} $master_name -> kind flavor]} {
+      continue
+    }
+    set strongest [expr {$kind eq "BUF" ? "BUFx12f" : "INVx8"}]
+    set master [[ord::get_db] findMaster ${strongest}_ASAP7_75t_$flavor]
+    if {$master eq "NULL" || $master_name eq [$master getName]} {
+      continue
+    }
+    $inst swapMaster $master
+    incr upsized
+    puts [format "eco: %s %s to %s for %.1f ps at %s" [$inst getName] $master_name [$master getName] \
+      $slew [get_full_name $pin]]
+  }
+  puts "eco: strengthened $upsized drivers of slew misses"
 
   # Repair slew, capacitance and fanout on the extracted wires
   repair_design
 
-  # Repair setup, then hold at both corners, with the margins of the earlier
-  # stages
-  set setup_margin 5
+  # Repair setup, then hold at both corners
+  # The setup margin covers the gap between this session's timing and
+  # sign-off's after the route: in run top_eco_01's first round the session
+  # read -4.8 ps of setup at a margin of 5 ps, and sign-off then read
+  # -20.4 ps. Hold keeps the earlier stages' 10 ps: the second round read
+  # the first round's routed hold as sign-off did (-4.9 ps at FF), and a
+  # margin of 15 ps asked for 7,280 more hold buffers.
+  set setup_margin 20
   set hold_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
@@ -223,22 +305,22 @@ if {$step eq "repair"} {
 # Route the changed nets
 # Pin access is found again with every other wire in place, and a pin
 # that a neighbour's wire now shuts off stops the router (DRT-1231), even
-# on a net that the repair never touched. ECO_NO_ACCESS names such pins
-# from an earlier attempt, and their nets lose their wires too.
-if {[info exists ::env(ECO_NO_ACCESS)]} {
-  foreach pin_name [split [string trim $::env(ECO_NO_ACCESS)]] {
-    if {$pin_name eq ""} {
+# on a net that the repair never touched; on a copy of the routed tile each
+# new attempt stopped on another such pin. ECO_FULL_ROUTE=1 then takes the
+# wires off every net and routes the whole block again from the global
+# routes kept in the database, which the first detailed route completed.
+if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
-    puts "eco: routing [$net getName] again, since $pin_name had no access point"
   }
+  puts "eco: took the wires off $destroyed nets to route the block again from its global routes"
 }
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 detailed_route \
