@@ -422,12 +422,15 @@ foreach iterm $tile_pins {
 # run top_route_02 set five buffers, and its routed top brought every tile
 # within about 11 ps of the top's mean with one or two fewer branch buffers
 # (run top_eco_01). Judged as routed instead (below), the loop asked for
-# seven, 54 ps more latency on every port path.
+# seven, 54 ps more latency on every port path. The root stops within
+# 10 ps of the latest tile: at 20 ps a later placement stopped at four,
+# which would leave the lowest tile row, whose branch has no delay to give
+# up, about 50 ps late as routed.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set view_insertion [tile_insertion_ps slow]
 set delay_master BUFx4_ASAP7_75t_L
-set late_margin 20.0
+set late_margin 10.0
 set root_delays 0
 for {set round 0} {$round < 8} {incr round} {
   set latest 0.0

@@ -64,6 +64,9 @@ step top_early signoff_step build/signoff/ci_top_early signoff/agu.toml --early 
 # Four-state reset check
 step xcheck scripts/xcheck.sh
 
+# make signoff's summary, seen to fail on a failed step or verdict
+step signoff_steps scripts/test_signoff_steps.sh build/ci/signoff_steps
+
 # Collect the function runs
 for job in tile_function:$tile_function top_function:$top_function; do
   name=${job%%:*}

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Steps of make signoff
 #
-# Usage: scripts/signoff_steps.sh DIR MAKE TILE_SIGNOFF TOP_SIGNOFF
+# Usage: scripts/signoff_steps.sh DIR MAKE TILE_SIGNOFF TOP_SIGNOFF [XCHECK]
 #
 # Builds both levels, signs each off and runs the project's own checks, each
 # step with its own log in DIR. Steps that do not need each other's results
@@ -17,6 +17,7 @@ dir=$1
 make_cmd=$2
 tile_signoff=$3
 top_signoff=$4
+xcheck=${5:-scripts/xcheck.sh --work $dir/../xcheck}
 mkdir -p "$dir"
 rm -f "$dir"/*.result
 
@@ -47,7 +48,7 @@ step() {
   top_signoff_pid=$!
   step tile_scan_sim $make_cmd tile-scan-sim
   step top_scan_sim $make_cmd top-scan-sim
-  step xcheck scripts/xcheck.sh --work "$dir/../xcheck"
+  step xcheck $xcheck
   step tile_slvt $make_cmd tile-slvt
   step top_slvt $make_cmd top-slvt
   step top_channels $make_cmd top-check-channels
