@@ -92,3 +92,63 @@ proc tile_branch_delays {tile_name} {
   }
   return $chain
 }
+
+# Move a point off the macros and their halos
+# A point inside a macro's halo moves to the nearer of the free rows above
+# and below it. Stacked macros are passed over in the same direction.
+proc macro_at {x y} {
+  global macro_boxes
+  set halo 1500
+  if {![info exists macro_boxes]} {
+    set macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+      }
+    }
+  }
+  foreach box $macro_boxes {
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo \
+        && $y >= [$box yMin] - $halo - 300 && $y <= [$box yMax] + $halo} {
+      return $box
+    }
+  }
+  return ""
+}
+proc free_y {x y} {
+  set halo 1500
+  set above $y
+  while {[set box [macro_at $x $above]] ne ""} {
+    set above [expr {[$box yMax] + $halo + 100}]
+  }
+  set below $y
+  while {[set box [macro_at $x $below]] ne ""} {
+    set below [expr {[$box yMin] - $halo - 400}]
+  }
+  return [expr {$above - $y <= $y - $below ? $above : $below}]
+}
+
+# Move a point off the macros sideways
+# As free_y, to the nearer free column left or right of the macros.
+proc free_x {x y} {
+  set halo 1500
+  set right $x
+  while {[set box [macro_at $right $y]] ne ""} {
+    set right [expr {[$box xMax] + $halo + 100}]
+  }
+  set left $x
+  while {[set box [macro_at $left $y]] ne ""} {
+    set left [expr {[$box xMin] - $halo - 400}]
+  }
+  return [expr {$right - $x <= $x - $left ? $right : $left}]
+}
+
+# The free point nearest a point, moving up, down, left or right
+proc free_point {x y} {
+  set free_y [free_y $x $y]
+  set free_x [free_x $x $y]
+  if {abs($free_x - $x) < abs($free_y - $y)} {
+    return [list $free_x $y]
+  }
+  return [list $x $free_y]
+}

@@ -73,41 +73,6 @@ clock_tree_synthesis \
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 80
 
-# Move a point off the macros and their halos
-# A point inside a macro's halo moves to the nearer of the free rows above
-# and below it. Stacked macros are passed over in the same direction.
-proc macro_at {x y} {
-  global macro_boxes
-  set halo 1500
-  if {![info exists macro_boxes]} {
-    set macro_boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
-      }
-    }
-  }
-  foreach box $macro_boxes {
-    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo \
-        && $y >= [$box yMin] - $halo - 300 && $y <= [$box yMax] + $halo} {
-      return $box
-    }
-  }
-  return ""
-}
-proc free_y {x y} {
-  set halo 1500
-  set above $y
-  while {[set box [macro_at $x $above]] ne ""} {
-    set above [expr {[$box yMax] + $halo + 100}]
-  }
-  set below $y
-  while {[set box [macro_at $x $below]] ne ""} {
-    set below [expr {[$box yMin] - $halo - 400}]
-  }
-  return [expr {$above - $y <= $y - $below ? $above : $below}]
-}
-
 # Move the tree's buffers off the macros
 # The tree builder puts a buffer at the centre of its sinks, which for the
 # register tree's root is on the query SRAMs. The legalizer then moved the

@@ -220,6 +220,70 @@ if {$step eq "repair"} {
   }
   puts "eco: strengthened $upsized drivers of slew misses"
 
+  # Repeat the long wires behind the slew misses that remain
+  # In run top_eco_01's second round, 13 pins still missed the limit after
+  # their drivers were strengthened, at the far end of wires that the route
+  # took around the query SRAMs (u_qbuf_write/place8345, a BUFx12f, reached
+  # three of its 14 loads 93 um away on the far side of the SRAM block) or
+  # from a single gate over a long wire. The parasitics still come from the
+  # extraction, so each remaining miss is read as routed: the loads of its
+  # net that stand more than 30 um from the driver get a BUFx12f of their
+  # own, halfway between the driver and their centre, moved to the nearest
+  # free point beside the macros.
+  set far_um 30.0
+  set repeated 0
+  set repeated_nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < 0.85 * $slew_limit_ps} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] in {CLOCK POWER GROUND} || [dict exists $repeated_nets [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict set repeated_nets [$net getName] 1
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > [ord::microns_to_dbu $far_um]} {
+        lappend far_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        incr sum_x $load_x
+        incr sum_y $load_y
+      }
+    }
+    if {[llength $far_pins] == 0} {
+      continue
+    }
+    set mid_x [expr {($driver_x + $sum_x / [llength $far_pins]) / 2}]
+    set mid_y [expr {($driver_y + $sum_y / [llength $far_pins]) / 2}]
+    lassign [free_point $mid_x $mid_y] buffer_x buffer_y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far_pins \
+      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+      -buffer_name eco_repeat_$repeated -net_name eco_repeat_net_$repeated
+    puts [format "eco: repeated %d far loads of %s (%.1f ps at %s) at (%.1f, %.1f)" [llength $far_pins] \
+      [$net getName] $slew [get_full_name $pin] [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+    incr repeated
+  }
+  puts "eco: repeated the far loads of $repeated nets"
+
   # Repair slew, capacitance and fanout on the extracted wires
   repair_design
 

@@ -116,3 +116,21 @@ stage was not reached.
      - 0
      - -
      - 88,408 um2 of cells at global routing
+   * - `tile_route_03 <tile_route_03/record.rst>`_
+     - agu_tile
+     - GDS, full sign-off (PASS)
+     - +15.1
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 96.8 x 89.4 um die, 4,760.5 um2 of cells, 57% at global routing
+   * - `top_place_02 <top_place_02/record.rst>`_
+     - agu
+     - global routing, stopped (not converging)
+     - -30.7 (tree stage, own timing)
+     - -
+     - -
+     - 19 extra iterations, not removed
+     - -
+     - 88,295 um2 of cells at the tree stage (75%)
