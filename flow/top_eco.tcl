@@ -175,8 +175,8 @@ if {$step eq "repair"} {
   # Strengthen the weak drivers of slew misses
   # In run top_eco_01's first round, repair_design found 78 slew misses on
   # the extracted wires and judged them fixed, but sign-off still read 49
-  # after the route, 41 of them behind BUFx2 to BUFx5 or INVx1 to INVx3 cells that
-  # drive 30 to 70 um of wire around the query SRAMs. While every net still
+  # after the route, 39 of them behind BUFx2 to BUFx5 or INVx1 to INVx3
+  # cells that drive long wires around the query SRAMs. While every net still
   # has its extracted parasitics, each buffer or inverter that drives a pin
   # over 85% of the slew limit at SS becomes the strongest of its kind, in
   # its own threshold voltage.
