@@ -161,7 +161,7 @@ for {set round 0} {$round < 4} {incr round} {
     lassign [$gate getLocation] gate_x gate_y
     insert_buffer -buffer_cell $gate_delay_master -load_pins [get_pins $name/CLK] \
       -location [list [ord::dbu_to_microns [expr {$gate_x - 1500 * ($count + 1)}]] [ord::dbu_to_microns $gate_y]] \
-      -buffer_name clkdly_gate_[string map {/ _ [ _ ] _ . _} $name]_$count
+      -buffer_name clkdly_gate_[string map {/ _ [ _ ] _ . _ \\ {}} $name]_$count
     dict set gate_delays $name [expr {$count + 1}]
     incr added
   }

@@ -15,6 +15,33 @@ set step $::env(ECO_STEP)
 read_db $db_in
 set block [ord::get_db_block]
 
+# Rename the clock gates' delay buffers whose names carry backslashes
+# The tree stage named each gate's delay buffer after the gate's escaped
+# name, so a name such as clkdly_gate_u_key_scale_g_bank\_0\__u_gate_u_icg
+# keeps a backslash before an underscore, which the timer's SPEF reader
+# rejects (STA-1670). Both the extraction and the repair session rename
+# them the same way before the parasitics are written or read.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set slash [string last / $name]
+  set leaf [string range $name [expr {$slash + 1}] end]
+  if {[string match clkdly_gate_* $leaf] && [string first \\ $leaf] >= 0} {
+    $inst rename [string range $name 0 $slash][string map {\\ {}} $leaf]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set slash [string last / $name]
+  set leaf [string range $name [expr {$slash + 1}] end]
+  if {[string match clk* $leaf] && [string first \\ $leaf] >= 0} {
+    $net rename [string range $name 0 $slash][string map {\\ {}} $leaf]
+    incr renamed
+  }
+}
+puts "eco: renamed $renamed clock cells and nets whose names carry a backslash"
+
 # Extract the routed wires
 # Extraction drops the router's patches from the database in memory, so a
 # session of its own extracts the parasitics, and the repair session reads

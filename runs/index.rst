@@ -134,3 +134,12 @@ stage was not reached.
      - 19 extra iterations, not removed
      - -
      - 88,295 um2 of cells at the tree stage (75%)
+   * - `top_eco_01 <top_eco_01/record.rst>`_
+     - agu
+     - two routed repair rounds on top_route_02, GDS, full sign-off (FAIL), flat timing and skew (PASS)
+     - -8.0
+     - -14.8
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 10,813 um2 of cells, 750,780 um of wire

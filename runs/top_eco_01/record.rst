@@ -144,7 +144,9 @@ database, and was stopped; the database that it had written was used.
      - pass (16 of 16)
    * - verdict
      - not reached (see above)
-     - VERDICT_R2
+     - SIGNOFF FAIL: 27 checks pass (DRC, LVS, IR, clocks, gatesim,
+       mutants among them); slack and record fail, electrical open
+       (``signoff_full.txt``)
 
 The 13 slew misses left sit at the far end of long routes: three loads of
 ``u_qbuf_write/place8345`` (now a BUFx12f) 93 um away beyond the query
@@ -159,7 +161,25 @@ but was not routed or signed off in this run.
 Clock skew across the levels and flat timing
 --------------------------------------------
 
-FLAT_R2
+Both were run on the second round's sign-off (``make flat-timing top-skew``,
+the tile by tile_route_02's own sign-off run), and both pass.
+
+``skew.txt``: the spread over every ``clk`` register is 72.7 ps at SS and
+69.0 ps at FF (run top_route_02: 117.7 and 84.6 ps), and the tiles stand
++10.4 to +23.4 ps from the top's mean at SS (were +39.1 to +86.9 ps) and
+-2.5 to +27.3 ps at FF. The repair session's own reading of the tiles
+(+7.4 to +21.9 ps at SS) was within 3 ps of these.
+
+``flat_timing.txt``: register-to-register setup +6.4 ps at SS, hold
++3.8 ps at FF (inside a tile, whose own sign-off reads +5.5 ps) and
++10.6 ps at SS, and every path into and out of the tiles met in both modes
+at SS, TT and FF. Flat timing leaves the port paths to the top's sign-off,
+which times them against the streams' budgets; flat timing reads the
+worst of them at -22.0 ps at SS (sign-off: -8.0 ps), reports it and does
+not judge it. Why the two readings differ by 14 ps was not looked into.
+
+The record item failed on the hold figure, which moved from the recorded
+-18.8 ps to +7.8 ps; ``runs/signoff.csv`` now carries this run's figures.
 
 What was not checked
 --------------------

@@ -18,17 +18,18 @@ channels, and the centre column's cells coloured by unit (drawn by
 floorplan is in `runs/tile_route_01/agu_tile_floorplan.png`.*
 
 **Status: the unit is not signed off, and release 1.0 is not declared.**
-The array tile `agu_tile` gives SIGNOFF PASS on its rebuilt layout (run
-tile_route_02). The top level `agu` last went through a full `signoff` run
-in run top_route_01, which failed on slew, setup, hold and port-register
-skew. Its clock tree has since been rebuilt from the floorplan (run
-top_route_02). That layout, routed with no router violation and signed off
-without the routed repair stage, passes the port-register skew and the scan
-outputs' budget, and still fails on setup (-27.0 ps), hold (-31.7 ps at FF)
-and slew (104 pins); its tiles are clocked 39 to 87 ps after the top's
-registers at SS. Each miss stands in
-`signoff/pending` with its figure. The figures below come from the runs
-named, at commit 8529a55 and later on the main branch.
+The array tile `agu_tile` gives SIGNOFF PASS on its layout rebuilt with
+15 ps of hold margin (run tile_route_03, hold +11.7 ps at FF). The top
+level `agu` last went through a full `signoff` run in run top_eco_01 (run
+top_route_02's routed top, tile_route_02's views, after two rounds of the
+routed repair stage): 27 checks pass, among them DRC, LVS, IR drop, clocks
+and hold at every corner; it fails on setup (-8.0 ps at SS on two cache read
+inputs) and 13 pins over the slew limit, both listed in `signoff/pending`,
+and on its recorded figures. Flat timing across both levels passes in both
+modes at SS, TT and FF on that run. Run top_route_03 (the new tile, the
+tiles' branches timed as routed) was in its routed repair stage when these
+figures were written. The figures below come from the runs named, at commit
+ba4d5f6 and later on the main branch.
 
 ## Targets and results
 
@@ -36,24 +37,25 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns | tile +15.4 ps; top -27.0 ps on 9 input paths, scan outputs' budget met | tile_route_02, top_route_02 |
-| Hold at FF | >= 0 | tile +5.5 ps; top -31.7 ps (152 endpoints) without the routed repair stage, +10.0 ps after it on a copy (not routed) | tile_route_02, top_route_02 |
-| Worst flat slack across the levels | >= 0 | setup -17.3 ps at SS, hold -11.0 ps at FF and +0.1 ps at TT (register paths); across the tile boundary -0.6 ps setup into u_tile3, -7.0 ps hold into u_tile7 | top_route_01 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top FAIL on slack and electrical, port-register skew now passing | tile_route_02, top_route_02 |
+| Core clock at SS, setup | 0.943 ns | tile +15.1 ps; top -8.0 ps on 2 cache read input paths | tile_route_03, top_eco_01 |
+| Hold at FF | >= 0 | tile +11.7 ps; top met at SS, TT and FF in both modes | tile_route_03, top_eco_01 |
+| Worst flat slack across the levels | >= 0 | register paths: setup +6.4 ps at SS, hold +3.8 ps at FF (inside a tile of run tile_route_02), +13.0 ps at TT; into and out of the tiles +34.8 ps setup and +3.8 ps hold or better | top_eco_01 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top FAIL (27 pass; slack, record fail, electrical open) | tile_route_03, top_eco_01 |
 | Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
-| Tile utilization | <= 58% | 55.65% (routed, taps counted) | tile_route_02 |
-| Tile outline | at most 8,660 um2 | 96.822 x 89.370 um, 8,653 um2 | tile_route_02 |
+| Tile utilization | <= 58% | 57% at global routing | tile_route_03 |
+| Tile outline | at most 8,660 um2 | 96.822 x 89.370 um, 8,653 um2 | tile_route_03 |
 | Channels between tiles | <= 10 um | 8.022 um, all six (routed top) | top_route_01 |
-| Die outline | at most 119,300 um2, about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_route_01 |
-| Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized; top 70,802 placed standard cells | first_synthesis, top_route_01 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.23% (1.59 mV); top 1.73% (12.1 mV), SRAMs at 4 and 3 mW | tile_route_02, top_route_01 |
+| Die outline | at most 119,300 um2, about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_eco_01 |
+| Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized | first_synthesis |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.23%; top VDD 1.66% (11.6 mV), VSS 1.73% (12.1 mV) | tile_route_02, top_eco_01 |
+| Power on the workload | estimate | top 184.9 mW, tile 11.7 mW (SRAM power from their views only) | top_eco_01, tile_route_03 |
 | SLVT share per level | <= 25% | tile 0.32%, top 0.55% | tile_route_02, top_route_01 |
 | Reserved M7 tracks clear | no wire of the unit | clear on the routed top (2,443 signal wire shapes on M7); the top's abstract leaves the reserved lines open | top_route_01, handoff_01 |
-| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | 117.7 ps spread at SS and 84.6 ps at FF (was 241.5 and 161.1 ps); tiles 39 to 87 ps late at SS, 14 to 59 ps at FF | top_route_02 |
+| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | spread 72.7 ps at SS and 69.0 ps at FF; tiles +10.4 to +23.4 ps from the top's mean at SS, -2.5 to +27.3 ps at FF | top_eco_01 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 20/20 | mutants_02 |
 | Coverage | 90% of lines and branches | tile 100% and 98.0%; top 100% and 99.5% | mutants_02 |
-| Gate-level runs | every bench run on both netlists | 24 of 24 items at each level | gatesim_01 |
+| Gate-level runs | every bench run on both netlists | 24 of 24 items at each level | gatesim_01, top_eco_01 |
 
 The top's own logic came out at 51,199 cells against the planned 19,000,
 mostly in the rotation path (about 36,000 cells, 11,700 flops of vector,
@@ -73,52 +75,53 @@ Closed, with the runs above:
   random power-up state, and in every cycle of the clock-domain handshakes).
   Every run also passes on the synthesized and final netlists of both
   levels (gatesim_01).
-- The tile: SIGNOFF PASS on its layout with the scan outputs on their own
-  buffers (tile_route_02).
-- The top's clock tree, rebuilt from the floorplan: register trees without
-  the macros, gated branches balanced at their gates, and a trunk down the
-  centre column with a timed branch to each tile (top_route_02).
+- The tile: SIGNOFF PASS with 11.7 ps of hold at FF (tile_route_03).
+- The top's clock tree from the floorplan, its tiles' branches timed as
+  routed in the tree stage and timed again on the extracted wires in the
+  routed repair stage: tiles within 22 ps of the top's registers on the
+  repaired top of run top_eco_01 (the repair stage's reading), port-register
+  skew and clock slew pass in sign-off.
+- Hold at the top at every corner, and flat timing across both levels in
+  both modes at SS, TT and FF (top_eco_01).
+- The routed repair stage (`make top-eco`, two rounds): extraction, branch
+  timing, driver strengthening and long-wire repeaters for slew misses,
+  repair_design and repair_timing, and an incremental route of the changed
+  nets with a whole-block route from the global routes if the router stops
+  on a pin without access point (top_eco_01).
 - Hand-off: `make handoff` writes GDS, LEF, Liberty at three corners,
   netlist, SPEF, SDC and corner timing reports of both levels with a
   checksum manifest; the LEF pins match the GDS (handoff_01).
 - Own checks, each with a `-fails` target: scan shift, four-state, flat
   timing (both modes at SS, TT and FF), clock skew across the levels (SS and
   FF), SLVT share, channels and utilization, reserved M7 tracks, abstract
-  against GDS.
+  against GDS; `make signoff`'s summary is tested in CI.
 - CI (`make ci`): function, mutants and coverage at both levels, the tile
-  through placement with its floorplan check, the top's netlist, and the
-  early sign-off runs of both levels.
+  through placement with its floorplan check, the top's netlist, the early
+  sign-off runs of both levels, and the summary of `make signoff`.
 
 Open (`signoff/pending` and below):
 
-- The top's sign-off. Run top_route_02 (new tree, no routed repair) fails
-  on setup (-27.0 ps, the cache read inputs), hold (-31.7 ps at FF) and slew
-  (104 pins). On a copy of it the routed repair stage took setup from -17.6
-  to -2.9 ps at SS and hold from -38.5 to +10.0 ps at FF on the extracted
-  wires, but its incremental route did not finish (killed for memory
-  beside other runs).
-- The tiles' clock offset. The tile branches were timed on placement
-  parasitics, and on the routed wires the top's registers came out 73 ps
-  earlier, so tiles 2, 3, 6 and 7 are 60 to 87 ps late at SS. The branches
-  must be timed on routed or calibrated clock wires.
-- Placement of the port registers. The cache read unit's boundary registers
-  stand about 150 um from their ports on the north edge, which costs the
-  input path -87.5 ps at global routing; the query-buffer write logic is
-  split to both sides of the query SRAMs, and its shared nets cross them.
-  Both need placement regions in the floorplan.
-- The routed repair stage's incremental route: in the planted check
-  (`make top-eco-fails`) each of three attempts stopped on a different pin
-  without an access point (DRT-1231) on nets that the repair had not
-  touched, so the check has not yet been seen to pass its planted case.
-- The tile's hold margin at FF is +5.5 ps, under the 6 ps that flat timing
-  inside a block needs.
+- The top's sign-off. Run top_eco_01 fails on setup at SS (-8.0 ps on two
+  `cache_rd_data` inputs, whose boundary registers stand about 150 um from
+  their ports and whose clock arrives 55 ps before the port budget's
+  reference at SS) and leaves 13 pins over the slew limit at the far ends of
+  long routes around the query SRAMs. The repair stage now repeats those
+  wires; that step was tried on the run's result but not routed or signed
+  off. Fixing the cache read registers in the north band (run top_place_02)
+  put six hold buffers on each short input path and did not route: the
+  port registers' clock against the budget's reference is the cause to
+  work on.
+- Run top_route_03, the top on the new tile, had not finished its routed
+  repair and sign-off when these figures were written.
+- `make signoff` has not been run from a clean checkout (it builds both
+  levels and signs them off, about five hours), so release 1.0 is not
+  declared.
 - The tile's Liberty view reads 16 to 147 ps more setup into the tiles than
   flat timing at SS, since it assumes an ideal input transition; flat
   timing is the reference for those paths (handoff_01).
-- `make signoff` has not been run from a clean checkout, so release 1.0 is
-  not declared.
 - Three mutants survive, each with its reason (mutants_02).
-- The top's cell count is well above the plan.
+- The top's cell count is well above the plan; the north of the centre
+  column is three to nine times denser than the south.
 - The rules that write the hand-off views and the final reports follow file
   dates, so after a fresh checkout they run again (with the same result).
 
