@@ -9,13 +9,14 @@ by 16 keys, split over eight hardened tiles (`agu_tile`), produces one 64 x 16
 block of BF16 scores every 128 cycles. It is built in ASAP7 for 1.06 GHz
 (0.943 ns) at the slow corner, with its own Yosys and OpenROAD flow.
 
-![Top floorplan](runs/top_route_02/agu_floorplan.png)
+![Top floorplan](runs/top_eco_01/agu_floorplan.png)
 
-*The top level `agu` after global routing in run top_route_02: eight tiles
-in two columns with their pins on the inner edge, the ten SRAMs, the 8 um
-channels, and the centre column's cells coloured by unit (drawn by
-`flow/floorplan_image.py`, `make top-floorplan-image`). The tile's own
-floorplan is in `runs/tile_route_01/agu_tile_floorplan.png`.*
+*The top level `agu` of run top_eco_01, routed and repaired: eight tiles in
+two columns with their pins on the inner edge, the ten SRAMs, the 8 um
+channels, and the centre column's cells coloured by unit, with the clock,
+hold and repair buffers apart (drawn by `flow/floorplan_image.py`, `make
+top-floorplan-image`). The tile's own floorplan is in
+`runs/tile_route_01/agu_tile_floorplan.png`.*
 
 **Status: the unit is not signed off, and release 1.0 is not declared.**
 The array tile `agu_tile` gives SIGNOFF PASS on its layout rebuilt with
@@ -159,8 +160,8 @@ Other targets:
 | `make tile-check` | floorplan and scan check of the placed tile |
 | `make tile-final tile-gds tile-handoff` | the tile's scan chains, clock tree, routing, fill, final database, GDS and hand-off views |
 | `make top-place` | top synthesis, floorplan, power grid and placement, on the routed tile's views |
-| `make top-final top-gds top-handoff` | the top's scan chains, clock trees, routing, routed repair, fill, final database, GDS and hand-off views (`TOP_ECO=0` fills the routed database without the repair stage) |
-| `make signoff` | builds both levels, runs `signoff` on each and every own check, and prints a summary |
+| `make top-final top-gds top-handoff` | the top's scan chains, clock trees, routing, routed repair, fill, final database, GDS and hand-off views (`TOP_ECO_ROUNDS` sets the repair stage's rounds, two by default; `TOP_ECO=0` fills the routed database without it) |
+| `make signoff` | builds both levels, runs `signoff` on each and every own check (the tile's sign-off beside the top's build, the layout checks beside the top's sign-off), and prints a summary |
 | `make flat-timing top-skew` | flat timing and clock skew across the levels, from the sign-off runs' netlists and parasitics |
 | `make top-scan-sim top-check-channels top-slvt top-check-m7` | the top's scan shift, channel and utilization, SLVT and reserved-track checks |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC and corner timing reports of both levels in `build/handoff`, with `manifest.sha256` |
