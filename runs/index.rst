@@ -143,3 +143,12 @@ stage was not reached.
      - 0
      - 0
      - 10,813 um2 of cells, 750,780 um of wire
+   * - `top_route_03 <top_route_03/record.rst>`_
+     - agu
+     - detailed routing (0 violations); routed repair round not yet routed
+     - +5.1 (global routing)
+     - 0
+     - +9.6 (FF, global routing)
+     - 0
+     - -
+     - 88,434 um2 of cells at global routing (75%)

@@ -28,8 +28,9 @@ and hold at every corner; it fails on setup (-8.0 ps at SS on two cache read
 inputs) and 13 pins over the slew limit, both listed in `signoff/pending`,
 and on its recorded figures. Flat timing across both levels passes in both
 modes at SS, TT and FF on that run. Run top_route_03 (the new tile, the
-tiles' branches timed as routed) was in its routed repair stage when these
-figures were written. The figures below come from the runs named, at commit
+tiles' branches timed as routed in the tree stage) was routing its repaired
+top again when these figures were written: its incremental route stopped on
+a pin without access point, and the stage's whole-block route had started. The figures below come from the runs named, at commit
 ba4d5f6 and later on the main branch.
 
 ## Targets and results
@@ -112,8 +113,12 @@ Open (`signoff/pending` and below):
   put six hold buffers on each short input path and did not route: the
   port registers' clock against the budget's reference is the cause to
   work on.
-- Run top_route_03, the top on the new tile, had not finished its routed
-  repair and sign-off when these figures were written.
+- Run top_route_03, the top on the new tile: detailed routing ended with 0
+  violations and global routing with +5.1 ps of setup and 37 slew pins (run
+  top_route_02: -87.5 ps, 101), but its routed repair's incremental route
+  stopped on a pin without access point (DRT-1231), and the whole-block
+  route, fill and sign-off had not finished when these figures were
+  written. The stage ran one round here; the flow's default is two.
 - `make signoff` has not been run from a clean checkout (it builds both
   levels and signs them off, about five hours), so release 1.0 is not
   declared.
