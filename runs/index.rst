@@ -145,10 +145,10 @@ stage was not reached.
      - 10,813 um2 of cells, 750,780 um of wire
    * - `top_route_03 <top_route_03/record.rst>`_
      - agu
-     - detailed routing (0 violations); routed repair round not yet routed
-     - +5.1 (global routing)
+     - one routed repair round, GDS, full sign-off (FAIL), flat timing and skew (PASS)
+     - -16.8
+     - -76.7
+     - +6.2 (FF)
      - 0
-     - +9.6 (FF, global routing)
      - 0
-     - -
-     - 88,434 um2 of cells at global routing (75%)
+     - 10,868 um2 of cells, 761,630 um of wire

@@ -21,17 +21,17 @@ top-floorplan-image`). The tile's own floorplan is in
 **Status: the unit is not signed off, and release 1.0 is not declared.**
 The array tile `agu_tile` gives SIGNOFF PASS on its layout rebuilt with
 15 ps of hold margin (run tile_route_03, hold +11.7 ps at FF). The top
-level `agu` last went through a full `signoff` run in run top_eco_01 (run
-top_route_02's routed top, tile_route_02's views, after two rounds of the
-routed repair stage): 27 checks pass, among them DRC, LVS, IR drop, clocks
-and hold at every corner; it fails on setup (-8.0 ps at SS on two cache read
-inputs) and 13 pins over the slew limit, both listed in `signoff/pending`,
-and on its recorded figures. Flat timing across both levels passes in both
-modes at SS, TT and FF on that run. Run top_route_03 (the new tile, the
-tiles' branches timed as routed in the tree stage) was routing its repaired
-top again when these figures were written: its incremental route stopped on
-a pin without access point, and the stage's whole-block route had started. The figures below come from the runs named, at commit
-ba4d5f6 and later on the main branch.
+level `agu` went through two full `signoff` runs this round. Run
+top_route_03 (the top on that tile, its tiles' branches timed as routed,
+one round of the routed repair stage) passes 27 checks, among them DRC,
+LVS, IR drop, hold at every corner and every slew limit of the cells; it
+fails on setup (-16.8 ps at SS on nine cache read inputs) and on the clock
+slew at TT (66.8 ps against 60 ps on 8 clock pins), both listed in
+`signoff/pending`. Run top_eco_01 (two repair rounds on the older
+top_route_02) passed the clocks check and failed on setup (-8.0 ps) and 13
+slew pins. Flat timing and the skew script pass on both runs.
+The figures below come from the runs named, at commit ba4d5f6 and later on
+the main branch.
 
 ## Targets and results
 
@@ -39,22 +39,22 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns | tile +15.1 ps; top -8.0 ps on 2 cache read input paths | tile_route_03, top_eco_01 |
-| Hold at FF | >= 0 | tile +11.7 ps; top met at SS, TT and FF in both modes | tile_route_03, top_eco_01 |
-| Worst flat slack across the levels | >= 0 | register paths: setup +6.4 ps at SS, hold +3.8 ps at FF (inside a tile of run tile_route_02), +13.0 ps at TT; into and out of the tiles +34.8 ps setup and +3.8 ps hold or better | top_eco_01 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top FAIL (27 pass; slack, record fail, electrical open) | tile_route_03, top_eco_01 |
+| Core clock at SS, setup | 0.943 ns | tile +15.1 ps; top -16.8 ps on 9 cache read input paths (top_eco_01: -8.0 ps on 2) | tile_route_03, top_route_03 |
+| Hold at FF | >= 0 | tile +11.7 ps; top met at SS, TT and FF in both modes (+6.2 ps) | tile_route_03, top_route_03 |
+| Worst flat slack across the levels | >= 0 | register paths: setup +9.3 ps at SS, hold +1.0 ps at FF, +10.8 ps at TT; into and out of the tiles +11.5 ps setup or better (top_eco_01: +6.4 ps setup, +3.8 ps hold) | top_route_03 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top FAIL (27 pass; clocks fails on clock slew at TT, slack open on setup, electrical only on its emptied pending row) | tile_route_03, top_route_03 |
 | Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
 | Tile utilization | <= 58% | 57% at global routing | tile_route_03 |
 | Tile outline | at most 8,660 um2 | 96.822 x 89.370 um, 8,653 um2 | tile_route_03 |
 | Channels between tiles | <= 10 um | 8.022 um, all six (routed top) | top_route_01 |
-| Die outline | at most 119,300 um2, about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_eco_01 |
+| Die outline | at most 119,300 um2, about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | top_route_03 |
 | Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized | first_synthesis |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.23%; top VDD 1.66% (11.6 mV), VSS 1.73% (12.1 mV) | tile_route_02, top_eco_01 |
-| Power on the workload | estimate | top 184.9 mW, tile 11.7 mW (SRAM power from their views only) | top_eco_01, tile_route_03 |
+| Power on the workload | estimate | top 186.0 mW, tile 11.7 mW (SRAM power from their views only) | top_route_03, tile_route_03 |
 | SLVT share per level | <= 25% | tile 0.32%, top 0.55% | tile_route_02, top_route_01 |
 | Reserved M7 tracks clear | no wire of the unit | clear on the routed top (2,443 signal wire shapes on M7); the top's abstract leaves the reserved lines open | top_route_01, handoff_01 |
-| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | spread 72.7 ps at SS and 69.0 ps at FF; tiles +10.4 to +23.4 ps from the top's mean at SS, -2.5 to +27.3 ps at FF | top_eco_01 |
+| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | spread 62.4 ps at SS and 57.2 ps at FF; tiles -16.2 to +4.8 ps from the top's mean at SS, -12.8 to +15.7 ps at FF (top_eco_01: 72.7 and 69.0 ps, tiles up to +27.3 ps) | top_route_03 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 20/20 | mutants_02 |
 | Coverage | 90% of lines and branches | tile 100% and 98.0%; top 100% and 99.5% | mutants_02 |
 | Gate-level runs | every bench run on both netlists | 24 of 24 items at each level | gatesim_01, top_eco_01 |
@@ -83,8 +83,9 @@ Closed, with the runs above:
   routed repair stage: tiles within 22 ps of the top's registers on the
   repaired top of run top_eco_01 (the repair stage's reading), port-register
   skew and clock slew pass in sign-off.
-- Hold at the top at every corner, and flat timing across both levels in
-  both modes at SS, TT and FF (top_eco_01).
+- Hold at the top at every corner, every cell slew limit, and flat timing
+  and the clock skew across both levels in both modes at SS, TT and FF
+  (top_route_03; hold, flat timing and skew also on top_eco_01).
 - The routed repair stage (`make top-eco`, two rounds): extraction, branch
   timing, driver strengthening and long-wire repeaters for slew misses,
   repair_design and repair_timing, and an incremental route of the changed
@@ -103,22 +104,18 @@ Closed, with the runs above:
 
 Open (`signoff/pending` and below):
 
-- The top's sign-off. Run top_eco_01 fails on setup at SS (-8.0 ps on two
-  `cache_rd_data` inputs, whose boundary registers stand about 150 um from
-  their ports and whose clock arrives 55 ps before the port budget's
-  reference at SS) and leaves 13 pins over the slew limit at the far ends of
-  long routes around the query SRAMs. The repair stage now repeats those
-  wires; that step was tried on the run's result but not routed or signed
-  off. Fixing the cache read registers in the north band (run top_place_02)
-  put six hold buffers on each short input path and did not route: the
-  port registers' clock against the budget's reference is the cause to
-  work on.
-- Run top_route_03, the top on the new tile: detailed routing ended with 0
-  violations and global routing with +5.1 ps of setup and 37 slew pins (run
-  top_route_02: -87.5 ps, 101), but its routed repair's incremental route
-  stopped on a pin without access point (DRT-1231), and the whole-block
-  route, fill and sign-off had not finished when these figures were
-  written. The stage ran one round here; the flow's default is two.
+- The top's sign-off. Run top_route_03 fails on setup at SS (-16.8 ps on
+  nine `cache_rd_data` inputs: their boundary registers stand about 150 um
+  from their ports and are clocked 84 ps before the port budget's reference
+  register) and on the clock slew at TT (66.8 ps on 8 clock pins of one
+  register-tree leaf after the repair stage's whole-block route). A later
+  clock for those boundary registers is the next step. Fixing them in the
+  north band instead (run top_place_02) put six hold buffers on each short
+  input path and did not route.
+- The routed repair stage's incremental route stopped on a pin without
+  access point in run top_route_03 and fell back to routing the whole block
+  (51 minutes); run top_route_03 ran one round, the flow's default is two,
+  and two rounds have not yet run through make.
 - `make signoff` has not been run from a clean checkout (it builds both
   levels and signs them off, about five hours), so release 1.0 is not
   declared.
