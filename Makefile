@@ -522,34 +522,42 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_DIR)/5_2_route.log
 
 # Routed repair
-# Each round has three sessions: one extracts the routed wires, a second
-# reads them, times the tiles' clock branches on them and repairs slew,
-# setup and hold, and a third routes the changed nets again. A second round
-# repairs what the first round's route left (run top_eco_01: the first
-# round's hold buffers and rerouted nets left -4.9 ps of hold at FF, which
-# its own extraction read as sign-off did).
-TOP_ECO_ROUNDS ?= 2
+# Each round has three sessions: one extracts the routed wires and lists
+# the clock pins near the clock slew limit, a second reads them, times the
+# tiles' clock branches on them, splits the listed clock leaves, clocks the
+# boundary registers of slow input paths later and repairs slew, setup and
+# hold, and a third routes the changed nets again. One round is the
+# default: on run top_route_03 one round left hold met and no slew miss,
+# where run top_eco_01's older repair needed two.
+TOP_ECO_ROUNDS ?= 1
+# TOP_ECO_ROUTE=full takes the wires off every net and routes the whole
+# block again from its global routes; TOP_ECO_ROUTE=incremental routes only
+# the changed nets and falls back to the whole block if the router stops on
+# a pin without access point (DRT-1231). The whole block is the default: on
+# run top_route_03 the incremental route of about 2,000 nets stopped so
+# after 38 minutes, in its second repair pass, and the whole block then
+# routed with no violation in 51 minutes, about as long as run top_eco_01's
+# incremental routes took.
+TOP_ECO_ROUTE ?= full
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_2_eco.odb
 
 # $(call eco_route,ENVIRONMENT,EDITED DB,ROUTED DB,LOG)
-# The first attempt routes only the changed nets. If the router stops on a
-# pin without access point (DRT-1231), the second routes the whole block
-# again from its global routes. Each attempt keeps its log.
+# Each attempt keeps its log.
 define eco_route
-for attempt in 1 2; do \
+for attempt in $(if $(filter incremental,$(TOP_ECO_ROUTE)),1 2,2); do \
   full=$$([ $$attempt -eq 2 ] && echo 1 || echo 0); \
   $(1) DB_IN=$(2) DB_OUT=$(3) ECO_STEP=route ECO_FULL_ROUTE=$$full \
     $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl > $(4).$$attempt 2>&1; status=$$?; \
   cp $(4).$$attempt $(4); tail -n 5 $(4); \
   [ $$status -eq 0 ] && break; \
-  grep -q 'DRT-1231' $(4) || exit 1; \
+  [ $$attempt -eq 1 ] && grep -q 'DRT-1231' $(4) || exit 1; \
   echo "make: $$(grep -m1 -o 'Pin .* does not have access point' $(4)), routing the whole block again"; \
 done; test -f $(3)
 endef
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
-	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS))
+	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS) route=$(TOP_ECO_ROUTE))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_STAMPS)/eco | $(KIT_LIBS)
 	@echo "make: routed repair of $(TOP), $(TOP_ECO_ROUNDS) rounds"

@@ -72,6 +72,38 @@ if {$step eq "extract"} {
   set_propagated_clock [all_clocks]
   read_spef $spef
   report_clock_slew "routed, typical corner" 60
+
+  # List the register and macro clock pins near the clock slew limit
+  # Sign-off holds every clock pin of a register or macro to 60 ps at the
+  # typical corner. On run top_route_03 one register-tree leaf
+  # (clknet_leaf_61_clk_regs, a BUFx8 with 17 u_qbuf_write loads around the
+  # query SRAMs) read 67.8 ps at its far loads as routed, with 29.6 ps at
+  # its driver: the wire, not the driver, is too long. Every pin over 85%
+  # of the limit is listed with its net and driver, and the repair session
+  # splits those leaves.
+  set clock_slew_file $result_dir/5_2_eco_clock_slew.txt
+  set stream [open $clock_slew_file w]
+  puts $stream "# clock pins over 51 ps at the typical corner, as routed: pin, slew in ps, net, driver"
+  set listed 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "eco: no slew at [get_full_name $pin]"
+    }
+    if {$slew <= 51.0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: no driver on [$net getName]"
+    }
+    puts $stream [format "%s %.1f %s %s" [get_full_name $pin] $slew [$net getName] [[$driver getInst] getName]]
+    incr listed
+  }
+  close $stream
+  puts "eco: listed $listed clock pins over 51 ps at the typical corner in $clock_slew_file"
   exit
 }
 
@@ -197,6 +229,177 @@ if {$step eq "repair"} {
     puts [format "eco: %s registers %+.1f ps from the top's mean after branch timing (%s)" $name \
       [expr {$arrival + $insertion - [mean_register_arrival_ps clk]}] \
       [expr {[dict exists $tile_steps $name] ? [join [dict get $tile_steps $name] { }] : "unchanged"}]]
+  }
+
+  # Split the clock leaves near the clock slew limit
+  # The extraction session lists the register clock pins over 85% of
+  # sign-off's 60 ps at the typical corner (5_2_eco_clock_slew.txt). Each
+  # listed leaf gets a twin of its driver, fed from the same parent net and
+  # placed at the centre of its slower half of loads, so that those loads
+  # keep the leaf's depth in the tree but lose most of its wire.
+  set clock_slew_file $result_dir/5_2_eco_clock_slew.txt
+  if {![file exists $clock_slew_file]} {
+    error "eco: no $clock_slew_file from the extraction session"
+  }
+  set leaf_loads {}
+  set stream [open $clock_slew_file]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 4} {
+      error "eco: cannot read '$line' in $clock_slew_file"
+    }
+    dict lappend leaf_loads [lindex $line 2] [lindex $line 0]
+  }
+  close $stream
+  set split 0
+  dict for {net_name listed_pins} $leaf_loads {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name"
+    }
+    set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {![string match BUF* [$master getName]] || [$driver_inst findITerm A] eq "NULL"} {
+      puts "eco: leaf $net_name is driven by [$driver_inst getName] ([$master getName]), not split"
+      continue
+    }
+    set parent [[$driver_inst findITerm A] getNet]
+    # The slower half: loads whose slow-corner slew is above the middle of
+    # the leaf's range
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend loads [list $iterm [get_property $pin slew_max]]
+      }
+    }
+    set slews [lsort -real [lmap load $loads {lindex $load 1}]]
+    set middle [expr {([lindex $slews 0] + [lindex $slews end]) / 2.0}]
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      if {[lindex $load 1] > $middle} {
+        set iterm [lindex $load 0]
+        lappend far $iterm
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+      puts "eco: leaf $net_name has no slower half, not split"
+      continue
+    }
+    lassign [free_point [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] twin_x twin_y
+    set twin [odb::dbInst_create $block $master [$driver_inst getName]_twin]
+    set twin_net [odb::dbNet_create $block ${net_name}_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $parent
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation $twin_x $twin_y
+    $twin setPlacementStatus PLACED
+    puts [format "eco: split leaf %s (%d listed pins, worst %.1f ps at SS): %d of %d loads to %s at (%.1f, %.1f)" \
+      $net_name [llength $listed_pins] [lindex $slews end] [llength $far] [llength $loads] [$twin getName] \
+      [ord::dbu_to_microns $twin_x] [ord::dbu_to_microns $twin_y]]
+    incr split
+  }
+  puts "eco: split $split clock leaves"
+
+  # Clock the boundary registers of slow input paths later
+  # Run top_route_03 read -16.8 ps of setup at SS on 9 cache_rd_data
+  # inputs. Their budget counts from the port budget's reference register,
+  # whose late arrival (537.8 ps) stands 84 ps after the boundary register's
+  # early-derated capture arrival (453.7 ps), and the wire from the north
+  # ports to u_cache_rd's boundary registers takes about 150 ps. The tree
+  # builder ignores clock latency set on pins, so each boundary register
+  # with less than $skew_target_ps of setup on a path from an input port
+  # takes its clock through a delay buffer (insert_buffer -load_pins, one
+  # buffer for the chosen loads of each leaf), if its own output paths keep
+  # $skew_room_ps more setup than the delay, its input that much more hold
+  # than the delay at FF,
+  # and its clock arrival stays within $skew_keep_ps of the registers' mean
+  # at SS, inside the clocks check's 47.2 ps (5% of the period).
+  set skew_target_ps 10.0
+  set skew_delay_ps 30.0
+  set skew_room_ps 10.0
+  set skew_keep_ps 35.0
+  # The buffer's delay at FF, where hold binds, is about 60% of its delay at
+  # SS (the registers' mean clock arrival: 303.8 ps at FF, 503.7 ps at SS,
+  # run top_route_03)
+  set skew_fast_share 0.6
+  set skew_master BUFx4_ASAP7_75t_L
+  set register_mean [mean_register_arrival_ps clk]
+  set skew_loads {}
+  set skew_kept 0
+  # Read the path ends first: a later timing query frees them
+  set slow_ends {}
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $skew_target_ps] {
+    lappend slow_ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  foreach slow_end $slow_ends {
+    lassign $slow_end end_pin setup
+    set cell [get_cells -of_objects $end_pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin ""
+    set out_setup 1e6
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set clock_pin $pin
+      } elseif {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $out_setup} {
+          set out_setup $slack
+        }
+      }
+    }
+    if {$clock_pin eq "" || [[$inst getMaster] isBlock]} {
+      puts "eco: port path to [get_full_name $end_pin]: setup $setup ps, not a register with a CLK pin, kept"
+      incr skew_kept
+      continue
+    }
+    set clock_iterm [sta::sta_to_db_pin $clock_pin]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set in_hold [get_property $end_pin slack_min]
+    set ok [expr {$out_setup >= $skew_delay_ps + $skew_room_ps && $in_hold >= $skew_fast_share * $skew_delay_ps + $skew_room_ps
+                  && $arrival + $skew_delay_ps - $register_mean <= $skew_keep_ps}]
+    puts [format "eco: port path to %s: setup %.1f ps, output setup %.1f ps, input hold %.1f ps, clock %+.1f ps from the mean%s" \
+      [get_full_name $end_pin] $setup $out_setup $in_hold [expr {$arrival - $register_mean}] [expr {$ok ? "" : ", kept"}]]
+    if {!$ok} {
+      incr skew_kept
+      continue
+    }
+    dict lappend skew_loads [[$clock_iterm getNet] getName] $clock_pin
+  }
+  set skew_buffers 0
+  dict for {net_name pins} $skew_loads {
+    insert_buffer -buffer_cell $skew_master -load_pins $pins \
+      -buffer_name clkdly_port_$skew_buffers -net_name clkdly_port_net_$skew_buffers
+    # insert_buffer may append a number to the names given, so the new
+    # buffer is found as the loads' driver
+    set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    if {![string match clkdly_port_* [$buffer getName]]} {
+      error "eco: insert_buffer left [$buffer getName] ahead of [get_full_name [lindex $pins 0]]"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts "eco: delayed the clock of [llength $pins] boundary registers on $net_name by [$buffer getName]"
+    incr skew_buffers
+  }
+  puts "eco: $skew_buffers delay buffers on boundary register clocks, $skew_kept slow port paths left to repair"
+  set slow_ends {}
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5 -endpoint_path_count 1] {
+    lappend slow_ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  foreach slow_end $slow_ends {
+    puts [format "eco: port path to %s: setup %.1f ps after the delay buffers" {*}$slow_end]
   }
 
   # Strengthen the weak drivers of slew misses
@@ -397,9 +600,11 @@ if {$step eq "repair"} {
 # Pin access is found again with every other wire in place, and a pin
 # that a neighbour's wire now shuts off stops the router (DRT-1231), even
 # on a net that the repair never touched; on a copy of the routed tile each
-# new attempt stopped on another such pin. ECO_FULL_ROUTE=1 then takes the
+# new attempt stopped on another such pin, and on run top_route_03's top
+# the first attempt stopped so after 38 minutes. ECO_FULL_ROUTE=1 takes the
 # wires off every net and routes the whole block again from the global
-# routes kept in the database, which the first detailed route completed.
+# routes kept in the database, which the first detailed route completed;
+# the flow does so by default (TOP_ECO_ROUTE in the Makefile).
 if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
   set destroyed 0
   foreach net [$block getNets] {
