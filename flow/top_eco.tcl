@@ -327,7 +327,10 @@ if {$step eq "repair"} {
   # than the delay at FF,
   # and its clock arrival stays within $skew_keep_ps of the registers' mean
   # at SS, inside the clocks check's 47.2 ps (5% of the period).
-  set skew_target_ps 10.0
+  # The target leaves room for the route: in run top_eco_02, at a target of
+  # 10 ps, the whole-block route moved border_data[31] from +12.9 ps in this
+  # session to -15.6 ps at sign-off.
+  set skew_target_ps 30.0
   set skew_delay_ps 30.0
   set skew_room_ps 10.0
   set skew_keep_ps 35.0
@@ -410,43 +413,56 @@ if {$step eq "repair"} {
   # has its extracted parasitics, each buffer or inverter that drives a pin
   # over 85% of the slew limit at SS becomes the strongest of its kind, in
   # its own threshold voltage.
+  #
+  # A stronger driver has a larger input pin, which slows its own input net:
+  # in run top_eco_02, place6700 went from BUFx2 to BUFx12f, and the 125 um
+  # wire into it from a BUFx3 went from 167 ps to 348 ps at sign-off. So the
+  # search runs again, on the new pin loads, until a pass strengthens
+  # nothing (at most four passes).
   set slew_limit_ps 320.0
   set upsized 0
   set seen {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set upsized_before $upsized
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew < 0.85 * $slew_limit_ps} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} $master_name -> kind flavor]} {
+        continue
+      }
+      set strongest [expr {$kind eq "BUF" ? "BUFx12f" : "INVx8"}]
+      set master [[ord::get_db] findMaster ${strongest}_ASAP7_75t_$flavor]
+      if {$master eq "NULL" || $master_name eq [$master getName]} {
+        continue
+      }
+      $inst swapMaster $master
+      incr upsized
+      puts [format "eco: %s %s to %s for %.1f ps at %s" [$inst getName] $master_name [$master getName] \
+        $slew [get_full_name $pin]]
     }
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew < 0.85 * $slew_limit_ps} {
-      continue
+    puts "eco: strengthening pass $pass, [expr {$upsized - $upsized_before}] drivers"
+    if {$upsized == $upsized_before} {
+      break
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[dict exists $seen [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} $master_name -> kind flavor]} {
-      continue
-    }
-    set strongest [expr {$kind eq "BUF" ? "BUFx12f" : "INVx8"}]
-    set master [[ord::get_db] findMaster ${strongest}_ASAP7_75t_$flavor]
-    if {$master eq "NULL" || $master_name eq [$master getName]} {
-      continue
-    }
-    $inst swapMaster $master
-    incr upsized
-    puts [format "eco: %s %s to %s for %.1f ps at %s" [$inst getName] $master_name [$master getName] \
-      $slew [get_full_name $pin]]
   }
   puts "eco: strengthened $upsized drivers of slew misses"
 
