@@ -116,9 +116,11 @@ Sign-off
 
 The electrical item failed only on its pending row, which had nothing left
 to hold: the slew repair (strengthened drivers and the long-wire repeaters)
-cleared every slew miss. The clock-slew miss is new: it appeared after the
-whole-block route, and the repair stage no longer repeats far clock loads;
-it is a pending row.
+cleared every slew miss. The clock-slew miss is new, and the repair stage no
+longer repeats far clock loads; it is a pending row. This record first put
+it down to the whole-block route. That was wrong: run top_eco_02 read the
+same leaf (``clknet_leaf_61_clk_regs``) at 67.8 ps at TT on this run's
+routed database before any repair, so the tree stage left it so.
 
 Flat timing and the skew script ran on this sign-off run (``make
 flat-timing top-skew``) and both pass. ``skew.txt``: spread 62.4 ps at SS
