@@ -152,3 +152,12 @@ stage was not reached.
      - 0
      - 0
      - 10,868 um2 of cells, 761,630 um of wire
+   * - `top_eco_02 <top_eco_02/record.rst>`_
+     - agu
+     - one round of the new routed repair (split clock leaves, later boundary clocks) on top_route_03's routed top, GDS, full sign-off (FAIL), flat timing and skew
+     - -15.6
+     - -15.6
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 10,872 um2 of cells, 761,324 um of wire
