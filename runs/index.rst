@@ -161,3 +161,12 @@ stage was not reached.
      - 0
      - 0
      - 10,872 um2 of cells, 761,324 um of wire
+   * - `signoff_01 <signoff_01/record.rst>`_
+     - both
+     - clean make signoff on a fresh clone: both levels to GDS and views, sign-off (tile PASS; top PASS once its record was written), every own script passing
+     - +8.3 (top), +15.1 (tile)
+     - 0
+     - +5.4 (top, FF), +11.7 (tile, FF)
+     - 0
+     - 0
+     - top 10,853 um2 of cells, 764,448 um of wire; tile 4,760.5 um2

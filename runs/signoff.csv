@@ -4,19 +4,19 @@ agu,bench_keyrate_scores_per_kcycle,8000
 agu,bench_scores_per_kcycle,8000
 agu,bench_steady_end_ns,75347
 agu,bench_steady_start_ns,15477
-agu,cell_area_um2,10871.8
+agu,cell_area_um2,10852.8
 agu,core_area_um2,118443
 agu,die_area_um2,119216
 agu,excepted_endpoints,120
 agu,exceptions,9
-agu,hold_slack_ns,0.00584
+agu,hold_slack_ns,0.005445
 agu,max_delays_ns,9.743
 agu,period_ns,0.943
-agu,power_mw,186.063
-agu,setup_slack_ns,-0.015557
+agu,power_mw,186.077
+agu,setup_slack_ns,0.008299
 agu,synth_cells,51199
 agu,timed_endpoints,83451
-agu,wire_length_um,761324
+agu,wire_length_um,764448
 agu_tile,bench_cycles,81923
 agu_tile,bench_keyrate_scores_per_kcycle,8000
 agu_tile,bench_scores_per_kcycle,8000
