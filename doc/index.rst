@@ -12,3 +12,4 @@ into BF16 scores at eight scores a cycle on a 1.06 GHz core clock in ASAP7.
    interface
    integration
    design_review
+   release_notes

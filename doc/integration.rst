@@ -8,11 +8,11 @@ notes tell you what you receive, how to place, power and time the block, and
 how to bring it up. The ports and their behaviour are given in the Ibanda-AGU
 interface document.
 
-The block is not signed off. The views described here come from the best
-routed database, run top_route_01, and every figure below is from that run at
-commit 2a47626 unless the text says otherwise. The misses that remain are
-listed under Open items, and you must treat the block as a preliminary
-delivery until they are closed.
+Release 1.0 of the block is signed off at both levels. The views described
+here come from run signoff_01, one ``make signoff`` on a fresh clone (its
+routed repair and later stages at commit 1092112), and every figure below is
+from that run unless the text says otherwise. The items under Open items
+need your side.
 
 
 Views handed over
@@ -166,16 +166,16 @@ their length, or add that drop to your own analysis.
      - Value
      - Limit
    * - power on the workload, TT, whole block
-     - 184.9 mW (an estimate, see below)
+     - 186.1 mW (an estimate, see below)
      -
    * - power of one tile on the same workload
-     - 11.59 mW
+     - 11.70 mW
      -
    * - static drop in the top's grid, VSS / VDD
      - 12.1 mV (1.73%) / 11.6 mV (1.66%)
      - 2%
    * - static drop inside a tile
-     - 1.60 mV (0.23%)
+     - 1.57 mV (0.22%)
      - 1%
 
 The drop analysis charges each single-port SRAM 4 mW and each two-port SRAM
@@ -198,10 +198,10 @@ The block builds its own clock trees from the ``clk`` and ``ring_clk`` pins.
 The table gives the insertion delay from each pin to the registers, taken at
 each register clock pin as the mean of its early and late arrival. The top's
 own registers set the port budgets below. For the tiles the table gives the
-range of the eight tiles' means, and each tile's registers lie within 17 ps
-of each other. The SS and FF figures are those of run top_route_01. The TT
-figures were measured afterwards on the same routed layout (run record
-handoff_01), and the hand-off reports give all three.
+range of the eight tiles' means, and each tile's registers lie within 17.4 ps
+of each other. The figures are those of run signoff_01, from the project's
+skew script, which times both levels flat with each level's own
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -215,60 +215,60 @@ handoff_01), and the hand-off reports give all three.
      - Spread (ps)
    * - ``clk``, top
      - SS
-     - 559.9
-     - 503.3
-     - 744.8
-     - 241.5
+     - 498.6
+     - 474.8
+     - 544.3
+     - 69.5
    * - ``clk``, top
      - TT
-     - 416.5
-     - 373.2
-     - 563.3
-     - 190.1
+     - 373.0
+     - 356.1
+     - 419.6
+     - 63.5
    * - ``clk``, top
      - FF
-     - 335.7
-     - 300.1
-     - 461.3
-     - 161.1
+     - 300.7
+     - 287.5
+     - 347.7
+     - 60.1
    * - ``clk``, tiles
      - SS
-     - 560.9 to 676.2
-     - 553.7
-     - 685.8
-     - 132.1
+     - 494.3 to 518.8
+     - 487.9
+     - 529.1
+     - 41.2
    * - ``clk``, tiles
      - TT
-     - 415.8 to 508.6
-     - 410.8
-     - 519.0
-     - 108.2
+     - 367.0 to 391.2
+     - 361.8
+     - 402.4
+     - 40.6
    * - ``clk``, tiles
      - FF
-     - 333.4 to 414.4
-     - 328.3
-     - 425.6
-     - 97.3
+     - 291.0 to 318.2
+     - 285.9
+     - 330.5
+     - 44.6
    * - ``ring_clk``
      - SS
-     - 206.1
-     - 174.1
-     - 310.2
-     - 136.2
+     - 196.1
+     - 152.9
+     - 277.5
+     - 124.6
    * - ``ring_clk``
      - TT
-     - 156.7
-     - 131.6
-     - 235.6
-     - 103.9
+     - 149.4
+     - 116.2
+     - 217.3
+     - 101.1
    * - ``ring_clk``
      - FF
-     - 129.3
-     - 107.8
-     - 194.3
-     - 86.4
+     - 122.5
+     - 95.1
+     - 183.1
+     - 88.0
 
-The worst slew at a clock pin is 43.2 ps at TT. The ``clk`` pin expects a
+The worst slew at a register clock pin is 44.1 ps at TT. The ``clk`` pin expects a
 driver at least as strong as a ``BUFx8_ASAP7_75t_R``, and so does
 ``ring_clk``.
 
@@ -281,7 +281,7 @@ input it is the time that your side may take from its clock edge to the
 port, and for an output the time that your side needs from the port to its
 capturing register, setup included. Both count from the clock edge as it
 arrives, on average, at the block's own registers, which is the mean
-insertion delay above (559.9 ps at SS). A chip clock that reaches your
+insertion delay above (498.6 ps at SS). A chip clock that reaches your
 registers at the ports much earlier or later than that moves every budget by
 the difference. If you time the interface with the Liberty view, which holds
 the insertion delay in its arcs, your clock at the ``clk`` pin is all that
@@ -443,46 +443,24 @@ needs.
 Open items
 ----------
 
-The top level fails sign-off on the first six items below, and each stands
-with its figure in the project's list of pending misses. The last three need
-your side.
+No sign-off item of either level is open. The block's margins at the top
+are small (setup +8.3 ps at SS, hold +5.4 ps at FF on a query SRAM's write
+data, worst slew 318.2 ps against 320 ps at SS), so a view from a later
+build is a new delivery. The items below need your side.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 46 28
 
    * - Item
-     - Figure (run top_route_01)
+     - Figure
      - What you must allow for
-   * - setup at SS
-     - -17.3 ps on 19 of 33,628 register endpoints in the query-buffer
-       write path, and -19.5 ps on two scan outputs against their 377 ps
-       functional budget
-     - a repair round on the routed database, which will change the views
-   * - hold at FF and TT
-     - -18.8 ps at FF on 15 endpoints and -10.1 ps at TT on 2, all on the
-       right tile column's scan inputs
-     - as above
-   * - slew
-     - 153 pins over 320 ps at SS (worst 540.8 ps), 29 at TT, 26 at FF,
-       mostly in the query-buffer write path
-     - as above
-   * - clock skew at the port registers
-     - up to 118.6 ps from the mean at SS, against 47.2 ps allowed, with
-       322 of 996 port registers over
-     - the port budgets hold only to within that skew until the clock tree
-       is reworked
-   * - clock skew across the levels
-     - tiles 1, 2, 3, 5 and 7 clocked 53 to 116 ps after the top's mean at
-       SS, 241.5 ps spread over all ``clk`` registers
-     - none at your ports, but it costs the block timing inside
-   * - flat timing
-     - -0.6 ps setup into ``u_tile3`` at SS and -7.0 ps hold into
-       ``u_tile7`` at FF, seen only when the tiles are timed flat
-     - see the paragraph below the table
    * - SRAM layouts
      - the ten SRAM cells of the GDS are empty
      - the SRAM layouts at merge
+   * - SRAM timing
+     - typical-only views, derated 10% either way at every corner
+     - every figure on an SRAM path is an estimate
    * - reserved M7 tracks
      - offsets and orientation rules above, and M7's end-of-line rule next
        to the block's wire ends beside each reserved line
@@ -490,16 +468,17 @@ your side.
    * - ``score_last``
      - meaning above
      - confirmation by the softmax unit's owner
+   * - the tiles' Liberty view
+     - reads more setup slack into a tile than flat timing (below)
+     - time paths across a tile's edge flat
 
 The top's sign-off times each tile through the tile's Liberty view, which
 gives every input a single setup and hold value, taken at an ideal input
 transition. The top's wires reach the tiles with slow edges, so that view
 reads 16 to 147 ps more setup slack into a tile than flat timing at SS, and
-at some inputs up to 18 ps more hold slack. Flat timing finds -0.6 ps of
-setup into ``u_tile3`` at SS and 23 tile inputs under 0 ps of hold at FF,
-where the view shows 7 (run record handoff_01). Flat timing of both levels is therefore the reference
-for every path across a tile's edge, and the top's own Liberty view carries
-the same error on its scan paths, which run through the tiles.
-
-``make signoff`` has not yet been run from a clean checkout. The figures come
-from the stage-by-stage runs named in the run records.
+at some inputs up to 18 ps more hold slack (run record handoff_01, on an
+earlier build). Flat timing of both levels is therefore the reference for
+every path across a tile's edge, and the top's own Liberty view carries the
+same error on its scan paths, which run through the tiles. In run
+signoff_01 flat timing met every path into and out of the tiles in both
+modes at SS, TT and FF (the worst: +6.4 ps hold into the tiles at FF and +47.4 ps setup out of them at SS).

@@ -85,7 +85,10 @@ in a run of its own on the same build (the tool refuses ``--record``
 together with ``--release``). That run (``signoff_top_record.txt``) gave SIGNOFF PASS, 29 checks,
 with the record not compared (``N/A``, 18 figures written);
 ``runs/signoff.csv`` now holds its figures, which equal those of the make
-run. The release run of the top had not ended when this was written.
+run. ``signoff run signoff/agu.toml --release`` on the same build then
+gave SIGNOFF PASS, 30 checks, with the record compared
+(``release_top.txt``); the tile's release run gave SIGNOFF PASS, 28 checks
+(``release_tile.txt``).
 
 .. list-table:: Top level, SS unless named
    :header-rows: 1

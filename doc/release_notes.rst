@@ -1,0 +1,98 @@
+Ibanda-AGU release 1.0
+======================
+
+Release 1.0 is the first hand-off of Ibanda-AGU, the Hadamard-rotated INT4
+attention-score unit, to chip integration. It is the commit that adds these
+notes; its figures come from one ``make signoff`` on a fresh clone, run
+signoff_01 (see Sign-off).
+
+What is delivered
+-----------------
+
+- RTL of every unit, one module per file, with the ten SRAMs, clock gates
+  and synchronizers behind wrappers, frozen from commit 42e6261, and the
+  self-checking testbench with its bit-exact Python model and generated
+  cases.
+- Constraints for both levels in the ``func`` and ``shift`` modes.
+- The flow that builds both levels from RTL to GDS: synthesis, scan,
+  floorplan, power grid, placement, clock trees, routing, the routed repair
+  stage, fill and the hand-off views (``make handoff``): GDS, LEF abstract,
+  Liberty at SS, TT and FF, final netlist, SPEF, the SDC of each mode and the
+  corner timing reports of ``agu_tile`` and ``agu``, with a checksum
+  manifest. Nothing built is kept in the repository.
+- The specification, interface, integration notes and design review in
+  ``doc/``, and the run records in ``runs/``.
+
+How it was signed off
+---------------------
+
+One ``make signoff`` on a fresh clone of the repository with an empty build
+folder (run signoff_01; the first stages at commit 9834940, the routed
+repair and everything after it at commit 1092112, which changed nothing that
+the first stages read) built both levels to GDS and their hand-off views,
+signed each off with the ``signoff`` command and ran every own script.
+
+- ``agu_tile``: SIGNOFF PASS, 28 checks; setup +15.1 ps at SS, hold
+  +11.7 ps at FF, IR drop 0.22%, 56.7% utilization. ``signoff run
+  signoff/agu_tile.toml --release`` on the same build: SIGNOFF PASS.
+- ``agu``: 29 checks pass in ``make signoff``'s own run, and its record
+  check failed, since the routed repair stage had moved the setup figure
+  from the recorded -16.8 ps to +8.3 ps. ``signoff run signoff/agu.toml
+  --record`` on the same build wrote the new figures and gave SIGNOFF PASS
+  (29 checks); ``signoff run signoff/agu.toml --release`` then gave SIGNOFF
+  PASS (30 checks, the record compared against the new figures). Setup +8.3 ps at SS, hold +5.4 ps at FF, +10.6 ps at SS and
+  +12.3 ps at TT in both modes, no pin over a slew limit, clock slew 44.1 ps
+  at TT, port registers within 33.7 ps of their mean, IR drop 1.73%, DRC
+  and LVS clean, power 186.1 mW on the workload.
+- Own scripts, all passing: scan shift through every chain of both final
+  netlists, the four-state reset check, SLVT share (tile 0.30%, top
+  0.38%), channels (8.022 um) and utilization, the reserved M7 tracks, the
+  abstracts against the GDS, flat timing across both levels (register
+  paths +9.1 ps setup at SS and +5.4 ps hold at FF; into the tiles +6.4 ps
+  hold at FF) and the clock skew across the levels (spread 69.5 ps at SS
+  and 61.8 ps at FF, tiles within 20.1 ps of the top's mean).
+
+Sign-off's list of pending misses is empty.
+
+Open items
+----------
+
+No sign-off item of either level is open. These stand for chip
+integration and for the next release:
+
+- ``make signoff`` has not yet given SIGNOFF PASS at the top in a single
+  run: in run signoff_01 it failed the record check alone, before the
+  record was written again. The next clean run compares against the
+  figures of signoff_01.
+- The top's margins are small: setup +8.3 ps at SS, hold +5.4 ps at FF (into
+  a query SRAM's write data, an estimate), and the worst slew 318.2 ps
+  against 320 ps at SS. Any change to the top needs a full sign-off.
+- The routed repair stage routes the whole block again (64 minutes at 8
+  threads), since its incremental route stopped on a pin without access
+  point (DRT-1231) on about 2,000 changed nets.
+- The top carries 10,882 hold buffers (4,996 placed by the scan stages on
+  scan paths, 5,886 by hold repair) and 51,199 synthesized cells against
+  the planned 19,000.
+
+Known limitations
+-----------------
+
+- The SRAMs have typical-only timing views, which both levels use at every
+  corner with 10% derating either way; every figure on a path through an
+  SRAM, and the SRAMs' share of power and IR drop, is an estimate.
+- The kit's SRAMs have no layout: their cells in the GDS are empty, and the
+  SRAM layouts of chip integration's library go in at merge.
+- The tile's Liberty view reads 16 to 147 ps more setup into the tiles than
+  flat timing at SS, since it assumes an ideal input transition; flat
+  timing is the reference for those paths (run handoff_01).
+- The reserved M7 tracks (x = 0.016 + 0.192k um from the block's origin)
+  and the meaning of ``score_last`` are to be confirmed by chip integration
+  and by the softmax owner.
+- Three mutants survive, each with the reason why no test can catch it
+  (run mutants_02).
+- The top's own logic is 51,199 cells against the planned 19,000, mostly in
+  the rotation path's storage; the north of the centre column is three to
+  nine times denser than the south.
+- The kit has no antenna rules and no LVS deck: sign-off traces the GDS's
+  metal and vias to the cells' pins and extracts no device.
+- Power is from a zero-delay workload run, without glitch power.
