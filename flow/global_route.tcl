@@ -27,6 +27,17 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 pin_access
 global_route -congestion_report_file $result_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed estimates
+# The port budgets take as reference the register whose clock arrives
+# closest to the mean when the constraints are read. Read above, before
+# any parasitics, the reference is chosen on wires of no length. On the
+# tile of clean run signoff_02 reading them again here moved hold before
+# repair from +11.4 to +14.9 ps at SS and from +5.7 to +7.2 ps at FF, and
+# left the figures after repair as they were (run top_eco_03); at the top
+# the early reference stood 13 ps before the mean.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 report_corner_slack "global route before repair"
 
 # Repair slew, capacitance and fanout on the routed estimates

@@ -125,6 +125,15 @@ if {$step eq "repair"} {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+
+  # Read the constraints again on the extracted wires
+  # The port budgets take as reference the register whose clock arrives
+  # closest to the mean when the constraints are read. Read before the
+  # parasitics, that register stood 15 ps before the routed mean (clean run
+  # signoff_02: 522.2 against sign-off's 537.5 ps), so repair read the input
+  # paths 15 ps better for setup and 15 ps worse for hold than sign-off did.
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
   report_corner_slack "routed before repair"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 

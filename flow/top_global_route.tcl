@@ -31,6 +31,17 @@ set_global_routing_layer_adjustment M7 0.10
 pin_access
 global_route -congestion_report_file $result_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed estimates
+# The port budgets take as reference the register whose clock arrives
+# closest to the mean when the constraints are read. Read above, before
+# any parasitics, the reference is chosen on wires of no length. On the
+# tree of clean run signoff_02 with placement estimates, that register
+# stood 12.9 ps before the one chosen on them (564.6 against 577.5 ps at
+# SS), so the repairs below read input paths about 13 ps better for setup
+# and worse for hold than the later stages.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 report_corner_slack "global route before repair"
 
 # Repair slew, capacitance and fanout on the routed estimates
