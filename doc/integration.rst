@@ -443,10 +443,14 @@ needs.
 Open items
 ----------
 
-No sign-off item of either level is open. The block's margins at the top
-are small (setup +8.3 ps at SS, hold +5.4 ps at FF on a query SRAM's write
-data, worst slew 318.2 ps against 320 ps at SS), so a view from a later
-build is a new delivery. The items below need your side.
+No sign-off item of either level is open on the delivered build (run
+signoff_01). The block's margins at the top are small (setup +8.3 ps at SS,
+hold +5.4 ps at FF on a query SRAM's write data, worst slew 318.2 ps
+against 320 ps at SS), so a view from a later build is a new delivery: a
+second build of the same commit (run signoff_02) gave a different top that
+failed setup by 33.3 ps on one cache-read input and slew by 1.3 ps on one
+pin. Take only the delivered views, whose checksums the hand-off manifest
+lists. The items below need your side.
 
 .. list-table::
    :header-rows: 1

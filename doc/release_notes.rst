@@ -96,3 +96,19 @@ Known limitations
 - The kit has no antenna rules and no LVS deck: sign-off traces the GDS's
   metal and vias to the cells' pins and extracts no device.
 - Power is from a zero-delay workload run, without glitch power.
+
+Found after the release
+-----------------------
+
+- A second clean ``make signoff`` of the release commit (run signoff_02)
+  did not repeat the released top: the tile came out byte for byte the
+  same and passed, but the top's tree stage mirrored two cells the other
+  way, the later stages drifted, and the top failed sign-off with setup
+  -33.3 ps at SS on one cache-read input path, one pin 1.3 ps over the slew
+  limit, and the record check. The released views are those of run
+  signoff_01's build, which passed; the release commit's flow does not
+  reliably rebuild them.
+- The routed repair stage and the global-route stages chose the port
+  budgets' reference register before their parasitics were read (15 ps
+  early in the routed repair on signoff_02's top). The commit after the
+  release reads the constraints again; a clean run of it is still to come.

@@ -170,3 +170,21 @@ stage was not reached.
      - 0
      - 0
      - top 10,853 um2 of cells, 764,448 um of wire; tile 4,760.5 um2
+   * - `signoff_02 <signoff_02/record.rst>`_
+     - both
+     - second clean make signoff of the release commit on a fresh clone: both levels to GDS and views, sign-off (tile PASS; top FAIL on slack, electrical and record), every own script passing
+     - -33.3 (top), +15.1 (tile)
+     - -33.3 (top)
+     - +5.8 (top, FF), +11.7 (tile, FF)
+     - 0
+     - 0
+     - top 10,873 um2 of cells, 761,078 um of wire; tile 4,760.5 um2
+   * - `top_eco_03 <top_eco_03/record.rst>`_
+     - both
+     - trials on signoff_02's databases of the constraints read again on the parasitics: a second routed repair round, the global-route stages of both levels
+     - +2.7 (top, the flow's final report, not sign-off)
+     - 0
+     - +10.4 (top, SS)
+     - 0 (router violations)
+     - -
+     - -

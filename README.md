@@ -18,19 +18,26 @@ with the clock, hold and repair buffers apart (drawn by
 `flow/floorplan_image.py`, `make top-floorplan-image`). The tile's own
 floorplan is in `runs/tile_route_01/agu_tile_floorplan.png`.*
 
-**Status: release 1.0, signed off at both levels on the build of run
-signoff_01.** One `make signoff` on a fresh clone with an empty build
-folder built both levels to GDS and ran every check: the tile gave SIGNOFF
-PASS, every own script passed, and the top passed 29 checks and failed only
-the record check, since the routed repair stage had moved its setup figure
-from the recorded -16.8 ps to +8.3 ps. `signoff run --record` on the same
-build then gave SIGNOFF PASS, and `signoff run --release` gave SIGNOFF PASS
-at the tile (28 checks) and at the top (30 checks, the record compared
-against the new figures). A single `make signoff` run that passes at both
-levels against the new record is still to come. The figures
-below come from run signoff_01 (commit 1092112, the same flow as the
-release commit); release 1.0 is the commit that adds
-`doc/release_notes.rst`.
+**Status: release 1.0; the top is signed off on the build of run
+signoff_01 only, and a second clean build of the same commit failed at the
+top (run signoff_02).** Run signoff_01, one `make signoff` on a fresh clone
+with an empty build folder, gave SIGNOFF PASS at the tile and, once its
+record was written, at the top (`signoff run --record`, then `--release`
+with 28 and 30 checks); release 1.0 (commit 57f1488) hands off that build's
+views. Run signoff_02 repeated `make signoff` on a fresh clone of commit
+57f1488: the tile repeated byte for byte and passed, every own script
+passed, but the top came out different and failed three checks: setup
+-33.3 ps at SS on one input path, one pin 1.3 ps over the slew limit, and
+the record. The top's tree stage does not repeat exactly at 8 threads, and
+the routed repair stage's whole-block route then lengthened one 270 um
+input path by 50.7 ps (runs/signoff_02). The repair stage also timed input
+paths against a reference register 15 ps early, and the global-route
+stages chose theirs before any parasitics; commit b81c79d reads the
+constraints again in all three (trials in run top_eco_03), and has not
+been through a clean run. `signoff/pending`
+lists the three failing items. The table below gives run signoff_01's
+figures (commit 1092112, the same flow as the release commit), with run
+signoff_02's where they differ.
 
 ## Targets and results
 
@@ -38,10 +45,10 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns | tile +15.1 ps; top +8.3 ps | signoff_01 |
-| Hold at FF | >= 0 | tile +11.7 ps; top +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT, both modes | signoff_01 |
-| Worst flat slack across the levels | >= 0 | register paths: setup +9.1 ps at SS, hold +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT; into the tiles hold +6.4 ps at FF, out of them setup +47.4 ps at SS; both modes at SS, TT and FF | signoff_01 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, also with `--release`); top PASS (29 checks) on the clean build once its record was written, `--release` PASS (30 checks, its record compared); `make signoff`'s own top run failed only its record check | signoff_01 |
+| Core clock at SS, setup | 0.943 ns | tile +15.1 ps; top +8.3 ps (signoff_02: -33.3 ps on one input path, fails) | signoff_01, signoff_02 |
+| Hold at FF | >= 0 | tile +11.7 ps; top +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT, both modes (signoff_02: +5.8 ps at FF) | signoff_01, signoff_02 |
+| Worst flat slack across the levels | >= 0 | register paths: setup +9.1 ps at SS, hold +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT; into the tiles hold +6.4 ps at FF, out of them setup +47.4 ps at SS; both modes at SS, TT and FF (signoff_02: setup +8.6 ps, hold +3.2 ps at FF into the tiles, passes) | signoff_01, signoff_02 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, also with `--release`); top PASS (29 checks) on the clean build once its record was written, `--release` PASS (30 checks, its record compared); `make signoff`'s own top run failed only its record check; signoff_02 (same commit as release 1.0, built again): tile PASS, top FAIL on slack, electrical and record | signoff_01, signoff_02 |
 | Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
 | Tile utilization | <= 58% | 56.7% at sign-off | signoff_01 |
@@ -53,8 +60,8 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 | Power on the workload | estimate | top 186.1 mW, tile 11.7 mW (SRAM power from their views only) | signoff_01 |
 | SLVT share per level | <= 25% | tile 0.30%, top 0.38% | signoff_01 |
 | Reserved M7 tracks clear | no wire of the unit | clear on the final top (2,867 signal wire shapes on M7, none on or beside a reserved line); the top's abstract leaves the reserved lines open | signoff_01 |
-| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | spread 69.5 ps at SS and 61.8 ps at FF; tiles -4.3 to +20.1 ps from the top's mean at SS, -9.8 to +17.5 ps at FF | signoff_01 |
-| Clock slew at TT | 60 ps | tile 27.9 ps, top 44.1 ps | signoff_01 |
+| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | spread 69.5 ps at SS and 61.8 ps at FF; tiles -4.3 to +20.1 ps from the top's mean at SS, -9.8 to +17.5 ps at FF (signoff_02: 62.0 and 57.3 ps, tiles -16.1 to +14.2 ps) | signoff_01, signoff_02 |
+| Clock slew at TT | 60 ps | tile 27.9 ps, top 44.1 ps (signoff_02: 49.2 ps) | signoff_01, signoff_02 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 20/20 | signoff_01 |
 | Coverage | 90% of lines and branches | tile 100% and 98.0%; top 100% and 99.5% | signoff_01 |
 | Gate-level runs | every bench run on both netlists | 24 of 24 items at each level | signoff_01 |
@@ -108,15 +115,32 @@ Closed, with the runs above:
 
 Open and known weaknesses:
 
-- `make signoff` itself has not yet given SIGNOFF PASS at the top in one
-  run: its top run of signoff_01 failed the record check alone, before the
-  record was written again. The next clean `make signoff` compares against
-  the figures of signoff_01.
-- The top's margins are small: setup +8.3 ps at SS, hold +5.4 ps at FF (on
-  an SRAM input, an estimate), and the worst slew 318.2 ps against 320 ps.
-- The incremental route of the repair stage stopped on a pin without access
-  point (DRT-1231) after 38 minutes on about 2,000 changed nets (run
-  top_route_03), so the stage routes the whole block by default.
+- `make signoff` has not given SIGNOFF PASS at the top in one run. In
+  signoff_01 its top run failed the record check alone, before the record
+  was written again; in signoff_02, a fresh build of the release commit,
+  the top failed setup (-33.3 ps at SS, `cache_rd_data[6]`), slew (321.3 ps
+  against 320 ps on one pin) and the record (pending rows).
+- The top does not build the same layout twice: its tree stage's detailed
+  placement mirrored two of 64,796 cells the other way in signoff_02, and
+  the stages after it drifted (setup at sign-off +8.3 ps in signoff_01,
+  -33.3 ps in signoff_02).
+- The routed repair stage's whole-block route moves long nets: it cost the
+  worst path 10.3 ps in signoff_01 and one 270 um cache-read input path
+  50.7 ps in signoff_02. `u_cache_rd` sits south of the query SRAMs, about
+  270 um from its ports on the north edge.
+- The repair stage timed input paths against a reference register chosen
+  before the parasitics were read (15 ps early on signoff_02's routed top),
+  and the global-route stages of both levels do the same before their hold
+  repair (13 ps early at the top). All three now read the constraints again
+  on their parasitics; none of it has been through a clean `make signoff`
+  yet (runs/signoff_02, top_eco_03).
+- The top's margins are small: setup +8.3 ps at SS in signoff_01, hold +5.4
+  ps at FF (on an SRAM input, an estimate), and the worst slew 318.2 ps
+  against 320 ps.
+- The incremental route of the repair stage stops on a pin without access
+  point (DRT-1231): after 38 minutes on about 2,000 changed nets (run
+  top_route_03), and after 35 minutes on 455 nets (run top_eco_03), so the
+  stage routes the whole block by default.
 - The top carries 10,882 hold buffers (4,996 placed by the scan stages on
   scan paths, 5,886 by hold repair), and its cell count is well above the
   plan (51,199 synthesized against 19,000); the north of the centre column
