@@ -182,9 +182,9 @@ stage was not reached.
    * - `top_eco_03 <top_eco_03/record.rst>`_
      - both
      - trials on signoff_02's databases of the constraints read again on the parasitics: a second routed repair round, the global-route stages of both levels
-     - +2.7 (top, the flow's final report, not sign-off)
+     - +2.7 (top; sign-off slack and electrical only, PARTIAL)
      - 0
-     - +10.4 (top, SS)
+     - +2.6 (top, FF)
      - 0 (router violations)
      - -
      - -

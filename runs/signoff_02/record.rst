@@ -114,8 +114,9 @@ final routing: the repair read setup -34.0 ps at SS before repair (sign-off
 of the filled layout: -33.3 ps, where the old session read -24.0 ps) and
 +20.4 ps after it; the incremental route of its 455 nets stopped on
 DRT-1231 after 35 minutes and the whole block was routed again, after
-which the flow's own final report read setup +2.7 ps and hold +10.4 ps at
-SS, the worst path again a cache-read input of ``u_cache_rd``. The fix
+which sign-off's slack and electrical checks alone (SIGNOFF PARTIAL) read
+setup +2.7 ps at SS and hold +2.6 ps at FF, the worst setup path again a
+cache-read input of ``u_cache_rd``. The fix
 puts the repair on sign-off's reference; the whole-block route still
 takes 10 to 50 ps from long input paths, and is the cause left open.
 

@@ -73,8 +73,19 @@ signoff_02's ``5_2_eco_r1.odb`` (its first round's routed top):
   (worst 93.3 ps at the buffer input named above), which sign-off's clock
   slew item, held at TT on register and macro clock pins, does not judge.
   ``agu_floorplan.png`` is this trial's final top.
-  Sign-off had not ended on this trial's layout when this record was
-  written.
+  Sign-off ran on this trial's final database with ``--only
+  slack,electrical`` (its own output folder, 8 jobs)::
+
+      PASS  electrical   13 of 13 items passed, 421 s
+      PASS  slack        36 of 36 items passed, 422 s
+      figures: period_ns=0.943 setup_slack_ns=0.002673 hold_slack_ns=0.002575
+      SIGNOFF PARTIAL agu (not signed off): 2 passed; not run: lock, design, ...
+
+  Setup +2.7 ps at SS, hold +10.4 ps at SS and +2.6 ps at FF (a register
+  path inside ``u_rotation/u_proj_ingest``, which the repair had left at
+  +10.0 ps before its route). No other check ran on it: no GDS was written,
+  so DRC, LVS, clocks, IR and the rest are unchecked, and the trial is no
+  sign-off.
 
 Global-route stages
 -------------------
