@@ -175,6 +175,13 @@ if {$step eq "repair"} {
         lappend misses "$count $kind misses"
       }
     }
+    # Port registers against sign-off's 47.15 ps: this session's fast
+    # reading stands about 5% above sign-off's (see below)
+    lassign [port_register_spread_ps [expr {1.05 / 0.95}]] port_late port_early port_count
+    puts [format "eco: %d port registers, furthest %.1f ps from the mean at SS and %.1f ps at FF" $port_count $port_late $port_early]
+    if {$port_late > 43.0 || $port_early > 47.0} {
+      lappend misses [format "port registers %.1f ps (SS) and %.1f ps (FF) from the mean" $port_late $port_early]
+    }
     set stream [open $result_dir/5_2_eco_clock_slew.txt]
     foreach line [split [read $stream] "\n"] {
       if {$line eq "" || [string index $line 0] eq "#"} {
@@ -380,6 +387,44 @@ if {$step eq "repair"} {
   }
   puts "eco: split $split clock leaves"
 
+  # Hang outlying port registers on leaves near the registers' mean
+  # Sign-off's clocks check holds every register on a port path within
+  # 5% of the period (47.15 ps) of the registers' mean clock arrival, at
+  # every corner. In run signoff_03 u_rotation/u_cache_wr/cache_wr_last
+  # stood +42.4 ps at SS, +47.4 ps at TT and +49.9 ps at FF: its leaf,
+  # clknet_leaf_44_clk_regs, hangs with six others behind wire9786, a
+  # repeater that the tree stage's long-wire repair put on one branch of
+  # the register tree and not on its twins, and the repeater's share of the
+  # arrival is larger at the fast corner. Each port register further than
+  # $port_move_ps from the mean at SS, or $port_move_fast_ps at FF, moves
+  # to the nearest leaf of its own clock gate's branch (or of the free
+  # tree) within $port_reach_um whose registers stand within
+  # $port_leaf_keep_ps of the mean at both corners, at most
+  # $port_leaf_added to a leaf. Registers that find no such leaf and are
+  # late get a twin of their leaf's buffer fed from one stage higher in the
+  # tree, if the twin reads within $port_twin_keep_ps at both corners. On
+  # run signoff_03's routed top, before repair, the eight u_cache_wr port
+  # registers on clknet_leaf_44_clk_regs (+37.2 ps at SS, +48.6 ps at FF)
+  # found no leaf within 25 um, and a twin fed from above wire9786 read
+  # -5.3 and +18.2 ps. With the slow and fast corners loaded, a
+  # pin's late arrival is the slow corner's and its early arrival the fast
+  # corner's; the fast reading is scaled from the early derate to the late
+  # one (1.05 / 0.95). On run signoff_03's layout this session read
+  # cache_wr_last at +42.8 ps at SS and +52.7 ps at FF, sign-off +42.4 ps
+  # and +49.9 ps, so the fast reading is high by about 5%. The typical
+  # corner stands between the two (run signoff_03). The next register out,
+  # u_score_out's score_data at +39.7 ps at SS, inside the limit, stays.
+  set port_move_ps 40.0
+  set port_move_fast_ps 44.0
+  set port_leaf_keep_ps 20.0
+  set port_twin_keep_ps 30.0
+  set port_reach_um 25.0
+  set port_leaf_added 4
+  set port_fast_scale [expr {1.05 / 0.95}]
+  set port_moved [hang_port_registers $port_move_ps $port_move_fast_ps $port_leaf_keep_ps $port_twin_keep_ps \
+                    $port_reach_um $port_leaf_added $port_fast_scale]
+  puts "eco: moved $port_moved port registers to leaves near the mean"
+
   # Clock the boundary registers of slow input paths later
   # Run top_route_03 read -16.8 ps of setup at SS on 9 cache_rd_data
   # inputs. Their budget counts from the port budget's reference register,
@@ -393,7 +438,7 @@ if {$step eq "repair"} {
   # $skew_room_ps more setup than the delay, its input that much more hold
   # than the delay at FF,
   # and its clock arrival stays within $skew_keep_ps of the registers' mean
-  # at SS, inside the clocks check's 47.2 ps (5% of the period).
+  # at SS and at FF, inside the clocks check's 47.2 ps (5% of the period).
   # The target leaves room for the route: in run top_eco_02, at a target of
   # 10 ps, the whole-block route moved border_data[31] from +12.9 ps in this
   # session to -15.6 ps at sign-off.
@@ -407,6 +452,7 @@ if {$step eq "repair"} {
   set skew_fast_share 0.6
   set skew_master BUFx4_ASAP7_75t_L
   set register_mean [mean_register_arrival_ps clk]
+  set register_early_mean [mean_register_early_arrival_ps clk]
   set skew_loads {}
   set skew_kept 0
   # Only edge-triggered registers count: a clock gate whose enable comes
@@ -447,10 +493,12 @@ if {$step eq "repair"} {
     set clock_iterm [sta::sta_to_db_pin $clock_pin]
     set arrival [get_property $clock_pin arrival_max_rise]
     set in_hold [get_property $end_pin slack_min]
+    set early_offset [expr {$port_fast_scale * ([get_property $clock_pin arrival_min_rise] - $register_early_mean)}]
     set ok [expr {$out_setup >= $skew_delay_ps + $skew_room_ps && $in_hold >= $skew_fast_share * $skew_delay_ps + $skew_room_ps
-                  && $arrival + $skew_delay_ps - $register_mean <= $skew_keep_ps}]
-    puts [format "eco: port path to %s: setup %.1f ps, output setup %.1f ps, input hold %.1f ps, clock %+.1f ps from the mean%s" \
-      [get_full_name $end_pin] $setup $out_setup $in_hold [expr {$arrival - $register_mean}] [expr {$ok ? "" : ", kept"}]]
+                  && $arrival + $skew_delay_ps - $register_mean <= $skew_keep_ps
+                  && $early_offset + $skew_fast_share * $skew_delay_ps <= $skew_keep_ps}]
+    puts [format "eco: port path to %s: setup %.1f ps, output setup %.1f ps, input hold %.1f ps, clock %+.1f ps (SS) and %+.1f ps (FF) from the mean%s" \
+      [get_full_name $end_pin] $setup $out_setup $in_hold [expr {$arrival - $register_mean}] $early_offset [expr {$ok ? "" : ", kept"}]]
     if {!$ok} {
       incr skew_kept
       continue
@@ -634,6 +682,9 @@ if {$step eq "repair"} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   report_corner_slack "routed after repair"
+  lassign [port_register_spread_ps $port_fast_scale] port_late port_early port_count
+  puts [format "eco: %d port registers after repair, furthest %.1f ps from the mean at SS and %.1f ps at FF (new clock nets without parasitics)" \
+    $port_count $port_late $port_early]
 
   # Legalize the new and resized cells alone
   # Every other cell is locked, so that the legalizer moves nothing that
