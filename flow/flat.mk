@@ -40,16 +40,22 @@ endef
 .PHONY: flat-timing flat-timing-fails top-skew top-skew-fails
 
 # Time the top flat, each tile instance by its own netlist and parasitics
+# The three corners of a mode run side by side (three timers of
+# $(FLAT_THREADS) threads each), each into its own log.
 flat-timing: | kit
 	@mkdir -p $(FLAT_DIR)
 	@for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT_DIR)/timing_$${mode}_$${corner}.log; \
 	    echo "make: flat timing of agu, $$mode mode at the $$corner corner, in $$log"; \
-	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT_DIR=$(FLAT_DIR)/agu_$${mode}_$${corner} \
+	    ( $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT_DIR=$(FLAT_DIR)/agu_$${mode}_$${corner} \
 	      $(FLAT_TIMER) $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1; \
-	    echo "exit status $$?" >> $$log; \
-	    grep -E '^(FAIL|FLAT TIMING|[0-9.]+ s, )' $$log | sed 's/^/  /'; \
+	      echo "exit status $$?" >> $$log ) & \
+	  done; \
+	  wait; \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "make: $$mode mode at the $$corner corner:"; \
+	    grep -E '^(FAIL|FLAT TIMING|[0-9.]+ s, )' $(FLAT_DIR)/timing_$${mode}_$${corner}.log | sed 's/^/  /'; \
 	  done; \
 	done
 	@for log in $(FLAT_TIMING_LOGS); do \

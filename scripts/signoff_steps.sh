@@ -8,9 +8,10 @@
 # run side by side: the tile's sign-off beside the top's build, and the
 # checks that read only the layouts beside the top's sign-off. Flat timing
 # and the skew script read both sign-off runs' parasitics, so they wait for
-# both. Every step runs even after another fails. A sign-off run passes only
-# with SIGNOFF PASS (SIGNOFF OPEN is shown as open). The summary lists every
-# step, and the script fails if any step did not pass or left no result.
+# both, and run beside each other. Every step runs even after another
+# fails. A sign-off run passes only with SIGNOFF PASS (SIGNOFF OPEN is shown
+# as open). The summary lists every step, and the script fails if any step
+# did not pass or left no result.
 set -u
 
 dir=$1
@@ -57,8 +58,10 @@ step() {
   step handoff_check $make_cmd handoff-check
   wait $tile_signoff_pid
   wait $top_signoff_pid
-  step flat_timing $make_cmd flat-timing
+  step flat_timing $make_cmd flat-timing &
+  flat_timing_pid=$!
   step top_skew $make_cmd top-skew
+  wait $flat_timing_pid
 }
 
 # Summary in the order of the steps
