@@ -541,6 +541,10 @@ TOP_ECO_ROUNDS ?= 2
 # routed with no violation in 51 minutes, about as long as run top_eco_01's
 # incremental routes took.
 TOP_ECO_ROUTE ?= full
+# ECO_SRAM_HOLD_PS, unset by default, gives each SRAM input with less hold
+# than that after hold repair a buffer of its own (flow/top_eco.tcl; tried
+# in a repair session only, run top_eco_05).
+ECO_SRAM_HOLD_PS ?=
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_2_eco.odb
 
@@ -559,7 +563,7 @@ done; test -f $(3)
 endef
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
-	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS) route=$(TOP_ECO_ROUTE))
+	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS) route=$(TOP_ECO_ROUTE) sram_hold=$(ECO_SRAM_HOLD_PS))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_STAMPS)/eco | $(KIT_LIBS)
 	@echo "make: routed repair of $(TOP), $(TOP_ECO_ROUNDS) rounds"

@@ -545,6 +545,7 @@ if {$step eq "repair"} {
   # nothing (at most four passes).
   set slew_limit_ps 320.0
   set upsized 0
+  set strengthened {}
   set seen {}
   for {set pass 1} {$pass <= 4} {incr pass} {
     set upsized_before $upsized
@@ -580,6 +581,7 @@ if {$step eq "repair"} {
       }
       $inst swapMaster $master
       incr upsized
+      lappend strengthened $inst
       puts [format "eco: %s %s to %s for %.1f ps at %s" [$inst getName] $master_name [$master getName] \
         $slew [get_full_name $pin]]
     }
@@ -603,6 +605,36 @@ if {$step eq "repair"} {
   set far_um 30.0
   set repeated 0
   set repeated_nets {}
+  # Put a BUFx12f before the loads of a net further than far_um from its
+  # driver, at the given share of the way from the driver to their centre;
+  # returns {loads x y} in um, or nothing if no load is that far
+  proc repeat_far_loads {net driver far_um index {share 0.5}} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > [ord::microns_to_dbu $far_um]} {
+        lappend far_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        incr sum_x $load_x
+        incr sum_y $load_y
+      }
+    }
+    if {[llength $far_pins] == 0} {
+      return {}
+    }
+    set mid_x [expr {round($driver_x + $share * ($sum_x / [llength $far_pins] - $driver_x))}]
+    set mid_y [expr {round($driver_y + $share * ($sum_y / [llength $far_pins] - $driver_y))}]
+    lassign [free_point $mid_x $mid_y] buffer_x buffer_y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far_pins \
+      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+      -buffer_name eco_repeat_$index -net_name eco_repeat_net_$index
+    return [list [llength $far_pins] [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+  }
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} {
       continue
@@ -624,35 +656,54 @@ if {$step eq "repair"} {
       continue
     }
     dict set repeated_nets [$net getName] 1
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far_pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      lassign [$load getAvgXY] found load_x load_y
-      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > [ord::microns_to_dbu $far_um]} {
-        lappend far_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-        incr sum_x $load_x
-        incr sum_y $load_y
-      }
-    }
-    if {[llength $far_pins] == 0} {
+    set placed [repeat_far_loads $net $driver $far_um $repeated]
+    if {$placed eq ""} {
       continue
     }
-    set mid_x [expr {($driver_x + $sum_x / [llength $far_pins]) / 2}]
-    set mid_y [expr {($driver_y + $sum_y / [llength $far_pins]) / 2}]
-    lassign [free_point $mid_x $mid_y] buffer_x buffer_y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far_pins \
-      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
-      -buffer_name eco_repeat_$repeated -net_name eco_repeat_net_$repeated
-    puts [format "eco: repeated %d far loads of %s (%.1f ps at %s) at (%.1f, %.1f)" [llength $far_pins] \
-      [$net getName] $slew [get_full_name $pin] [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+    puts [format "eco: repeated %d far loads of %s (%.1f ps at %s) at (%.1f, %.1f)" [lindex $placed 0] \
+      [$net getName] $slew [get_full_name $pin] [lindex $placed 1] [lindex $placed 2]]
     incr repeated
   }
-  puts "eco: repeated the far loads of $repeated nets"
+
+  # Repeat the far-reaching register-driven inputs of strengthened cells
+  # A strengthened buffer or inverter has a larger input pin. Where its
+  # input net comes from a cell that cannot be strengthened (a register's
+  # output) and also runs far, that load and the net's new global route
+  # take the net over the limit after the route: in run signoff_03's first
+  # round u_repeat0/_245_ went from INVx2 to INVx8 (for 423.1 ps at
+  # u_tile4/col_query[18]) beside the QN of u_repeat0/tile_query_right[18],
+  # whose net also runs 86 um to a scan input; the route brought the net
+  # back 138.5 um long on M2 to M6 (87.7 um on M6 before), and sign-off's
+  # slew read 433.9 ps at that scan input. u_repeat2/_301_ did the same to
+  # u_qbuf_write/merged[10]'s scan input. Both misses asked for the second
+  # round there and in run top_eco_05's trial. The far loads of such a net
+  # get a repeater as above, a fifth of the way from the weak driver.
+  set input_repeated 0
+  foreach inst $strengthened {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set net [$input getNet]
+    if {[$net getSigType] in {CLOCK POWER GROUND} || [dict exists $repeated_nets [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set repeated_nets [$net getName] 1
+    set placed [repeat_far_loads $net $driver $far_um $repeated 0.2]
+    if {$placed eq ""} {
+      continue
+    }
+    puts [format "eco: repeated %d far loads of %s, the input of strengthened %s, driven by %s (%s), at (%.1f, %.1f)" \
+      [lindex $placed 0] [$net getName] [$inst getName] [[$driver getInst] getName] \
+      [[[$driver getInst] getMaster] getName] [lindex $placed 1] [lindex $placed 2]]
+    incr repeated
+    incr input_repeated
+  }
+  puts "eco: repeated the far loads of $repeated nets, $input_repeated of them inputs of strengthened cells"
 
   # Repair slew, capacitance and fanout on the extracted wires
   repair_design
@@ -672,6 +723,56 @@ if {$step eq "repair"} {
   set hold_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
+
+  # Give the SRAM inputs more hold
+  # The SRAM views ask 50 ps of hold at every input, and the pins stand in
+  # rows along one edge of each SRAM. In run top_eco_05's trial the first
+  # round left u_qbuf2's wd_in[89] near the 10 ps margin, and the
+  # whole-block route took it to -7.8 ps at FF (u_qbuf3's to -5.4 ps),
+  # which asked for a second round: that net's first route had taken a
+  # 211 um detour, and the whole-block route took it in 107 um. With
+  # ECO_SRAM_HOLD_PS set, each SRAM input with less hold than that after
+  # repair, and $sram_setup_room_ps of setup to spare, gets a BUFx2 of its
+  # own in front of the pin. The step is off by default: at 20 ps it put
+  # 262 buffers beside the SRAMs' pin rows in the trial's repair session,
+  # and no route has yet shown what that does to the pin rows or whether
+  # it saves the second round.
+  set sram_hold_ps 0.0
+  if {[info exists ::env(ECO_SRAM_HOLD_PS)] && $::env(ECO_SRAM_HOLD_PS) ne ""} {
+    set sram_hold_ps $::env(ECO_SRAM_HOLD_PS)
+  }
+  set sram_setup_room_ps 60.0
+  set sram_ends {}
+  if {$sram_hold_ps > 0.0} {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+                        -slack_max $sram_hold_ps] {
+      lappend sram_ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    }
+  }
+  set sram_buffers 0
+  set sram_kept 0
+  foreach sram_end $sram_ends {
+    lassign $sram_end pin hold
+    set cell [get_cells -of_objects $pin]
+    if {![string match fake* [get_property $cell ref_name]]} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < $sram_setup_room_ps} {
+      puts [format "eco: SRAM input %s: hold %.1f ps, setup %s ps, kept" [get_full_name $pin] $hold $setup]
+      incr sram_kept
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_sram_hold_$sram_buffers -net_name eco_sram_hold_net_$sram_buffers
+    incr sram_buffers
+  }
+  if {$sram_hold_ps > 0.0} {
+    puts "eco: $sram_buffers SRAM inputs under $sram_hold_ps ps of hold got a buffer, $sram_kept kept for setup"
+    report_corner_slack "routed after SRAM input hold"
+  } else {
+    puts "eco: SRAM input hold step off (ECO_SRAM_HOLD_PS not set)"
+  }
 
   # Repair hold in shift mode, then return to the functional constraints
   read_sdc $::env(SHIFT_SDC)

@@ -206,3 +206,12 @@ stage was not reached.
      - 0 (router violations)
      - 0
      - top 10,847 um2 of cells, 760,020 um of wire; tile 4,759.8 um2
+   * - `top_eco_05 <top_eco_05/record.rst>`_
+     - agu
+     - trials on signoff_03's routed tops of the routed repair's port register step (eight u_cache_wr registers behind a tree repeater moved to a twin leaf buffer) and of its round check on the layout that failed the port register skew
+     - +30.2 (top, repair session, before the route)
+     - 0
+     - +10.0 (top, FF, repair session)
+     - -
+     - -
+     - -
