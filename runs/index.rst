@@ -215,3 +215,12 @@ stage was not reached.
      - -
      - -
      - -
+   * - `signoff_04 <signoff_04/record.rst>`_
+     - both
+     - clean make signoff of 2b42f82: tile SIGNOFF PASS; top built with two repair rounds (port registers held near the mean), top SIGNOFF FAIL (28 checks pass, the clocks check among them) on slack and record
+     - tile +14.7; top -33.9
+     - -33.9 (top)
+     - tile +10.5; top +8.3 (FF)
+     - 0 (router violations)
+     - 0
+     - top 10,848 um2 of cells, 759,454 um of wire; tile 4,759.8 um2

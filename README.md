@@ -21,28 +21,30 @@ floorplan is in `runs/tile_route_01/agu_tile_floorplan.png`.*
 **Status: release 1.0; the top is signed off on the build of run
 signoff_01 only. No single clean `make signoff` has passed at the top
 since: signoff_02 (the release commit built again) failed setup, slew and
-the record, and signoff_03 (commit d342637) stopped in the top's repair
-stage on an error of the stage's own script.** Run signoff_01, one `make
-signoff` on a fresh clone with an empty build folder, gave SIGNOFF PASS at
-the tile and, once its record was written, at the top (`signoff run
---record`, then `--release` with 28 and 30 checks); release 1.0 (commit
-57f1488) hands off that build's views. Run signoff_02 repeated it on a
-fresh clone of 57f1488: the tile repeated byte for byte and passed, but the
-top came out different (its tree stage does not repeat exactly at 8
-threads) and failed setup by 33.3 ps on a cache-read input path that the
-repair stage's whole-block route had slowed by coupling to a neighbouring
-net (runs signoff_02, top_eco_04). The repair stage now reads the
-constraints on the extracted wires (b81c79d), repairs setup to 30 ps, and
-runs a second round when the first round's route leaves a miss
-(d342637). Run signoff_03, a clean build of d342637, passed at the tile
-and stopped in the top's repair stage (fixed in 2386569); resumed in the
-same build folder, not a clean run, the top passed 29 checks, slack
-(setup +23.8 ps at SS, hold +4.3 ps at FF), electrical, DRC and the
-record among them, and failed the clocks check's port
-register skew at TT and FF (47.4 and 49.9 ps against 47.15 ps, 4 and 8 of
-997 registers). `signoff/pending` lists that item. The table below gives
-run signoff_01's figures (commit 1092112, the same flow as the release
-commit), with signoff_02's and signoff_03's where they differ.
+the record, signoff_03 (commit d342637) stopped in the top's repair stage,
+and signoff_04 (commit 2b42f82) failed the top's setup by 33.9 ps on one
+cache-read input path.** Run signoff_01, one `make signoff` on a fresh
+clone with an empty build folder, gave SIGNOFF PASS at the tile and, once
+its record was written, at the top (`signoff run --record`, then
+`--release` with 28 and 30 checks); release 1.0 (commit 57f1488) hands off
+that build's views. Run signoff_02 repeated it on a fresh clone of 57f1488:
+the tile passed, but the top came out different and failed setup by 33.3
+ps on a cache-read input path that the repair stage's whole-block route had
+slowed (runs signoff_02, top_eco_04). Run signoff_03 (a clean build of
+d342637, resumed after a script error) failed only the clocks check's port
+register skew at TT and FF. Commit 6e7519b makes the repair stage hold the
+port registers near the registers' mean clock arrival at SS and FF
+(top_eco_05). Run signoff_04, a clean build of 2b42f82, repeated
+signoff_03's top byte for byte up to detailed routing; the tile passed
+again, the repair stage moved the eight late port registers and ran two
+rounds, and every own check passed (the flat timing and skew figures are
+from those scripts run outside make on the same sign-off outputs, see the
+record). The top's sign-off: SIGNOFF FAIL, 28 checks passed (the clocks check among them, port register skew 38.0, 36.2 and 35.8 ps at SS, TT and FF against 47.15 ps), failed slack and record. The setup miss is a
+route effect of the repair stage's second round: the whole-block route
+laid a 150 um cache-read net again on M2 to M5 where the first round's
+route had used M6 (`signoff/pending`). The table below gives run
+signoff_01's figures (commit 1092112, the same flow as the release
+commit), with later runs' where they differ.
 
 ## Targets and results
 
@@ -50,10 +52,10 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns | tile +15.1 ps; top +8.3 ps (signoff_02: -33.3 ps on one input path, fails; signoff_03: tile +14.7 ps, top +23.8 ps, sign-off's slack check passes) | signoff_01, signoff_02, signoff_03 |
-| Hold at FF | >= 0 | tile +11.7 ps; top +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT, both modes (signoff_02: +5.8 ps at FF; signoff_03: tile +10.5 ps, top +4.3 ps at FF, +13.9 ps at SS) | signoff_01, signoff_02, signoff_03 |
-| Worst flat slack across the levels | >= 0 | register paths: setup +9.1 ps at SS, hold +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT; into the tiles hold +6.4 ps at FF, out of them setup +47.4 ps at SS; both modes at SS, TT and FF (signoff_02: setup +8.6 ps, hold +3.2 ps at FF into the tiles, passes) | signoff_01, signoff_02 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, also with `--release`); top PASS (29 checks) on the clean build once its record was written, `--release` PASS (30 checks, its record compared); `make signoff`'s own top run failed only its record check; signoff_02 (same commit as release 1.0, built again): tile PASS, top FAIL on slack, electrical and record; signoff_03: tile PASS, top stopped in its repair stage, and SIGNOFF FAIL (29 checks pass) on the clocks check's port register skew once resumed | signoff_01, signoff_02, signoff_03 |
+| Core clock at SS, setup | 0.943 ns | tile +15.1 ps; top +8.3 ps (signoff_02: -33.3 ps on one input path, fails; signoff_03: tile +14.7 ps, top +23.8 ps, sign-off's slack check passes; signoff_04: tile +14.7 ps, top -33.9 ps on `cache_rd_data[7]`, fails) | signoff_01 to signoff_04 |
+| Hold at FF | >= 0 | tile +11.7 ps; top +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT, both modes (signoff_02: +5.8 ps at FF; signoff_03: tile +10.5 ps, top +4.3 ps at FF, +13.9 ps at SS; signoff_04: tile +10.5 ps, top +8.3 ps at FF) | signoff_01 to signoff_04 |
+| Worst flat slack across the levels | >= 0 | register paths: setup +9.1 ps at SS, hold +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT; into the tiles hold +6.4 ps at FF, out of them setup +47.4 ps at SS; both modes at SS, TT and FF (signoff_02: setup +8.6 ps, hold +3.2 ps at FF into the tiles, passes; signoff_04, the scripts run outside make on its sign-off outputs: register setup +17.3 ps at SS, hold +6.5 ps at FF, into the tiles hold +6.5 ps at FF, passes) | signoff_01, signoff_02, signoff_04 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, also with `--release`); top PASS (29 checks) on the clean build once its record was written, `--release` PASS (30 checks, its record compared); `make signoff`'s own top run failed only its record check; signoff_02 (same commit as release 1.0, built again): tile PASS, top FAIL on slack, electrical and record; signoff_03: tile PASS, top stopped in its repair stage, and SIGNOFF FAIL (29 checks pass) on the clocks check's port register skew once resumed; signoff_04: tile PASS, top SIGNOFF FAIL (28 checks pass) on slack and record, setup -33.9 ps | signoff_01 to signoff_04 |
 | Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
 | Tile utilization | <= 58% | 56.7% at sign-off | signoff_01 |
@@ -65,7 +67,7 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 | Power on the workload | estimate | top 186.1 mW, tile 11.7 mW (SRAM power from their views only) | signoff_01 |
 | SLVT share per level | <= 25% | tile 0.30%, top 0.38% | signoff_01 |
 | Reserved M7 tracks clear | no wire of the unit | clear on the final top (2,867 signal wire shapes on M7, none on or beside a reserved line); the top's abstract leaves the reserved lines open | signoff_01 |
-| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | spread 69.5 ps at SS and 61.8 ps at FF; tiles -4.3 to +20.1 ps from the top's mean at SS, -9.8 to +17.5 ps at FF (signoff_02: 62.0 and 57.3 ps, tiles -16.1 to +14.2 ps) | signoff_01, signoff_02 |
+| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | spread 69.5 ps at SS and 61.8 ps at FF; tiles -4.3 to +20.1 ps from the top's mean at SS, -9.8 to +17.5 ps at FF (signoff_02: 62.0 and 57.3 ps, tiles -16.1 to +14.2 ps; signoff_04, run outside make: 97.0 and 77.5 ps, tiles -9.7 to +13.2 ps at SS, -14.5 to +16.2 ps at FF) | signoff_01, signoff_02, signoff_04 |
 | Clock slew at TT | 60 ps | tile 27.9 ps, top 44.1 ps (signoff_02: 49.2 ps) | signoff_01, signoff_02 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 20/20 | signoff_01 |
 | Coverage | 90% of lines and branches | tile 100% and 98.0%; top 100% and 99.5% | signoff_01 |
@@ -102,9 +104,13 @@ Closed, with the runs above:
   repair stage, which also splits clock leaves near the clock slew limit
   (top_eco_02, signoff_01).
 - The routed repair stage (`make top-eco`): extraction, branch
-  timing, split clock leaves, later clocks for the boundary registers of
-  slow input paths, driver strengthening and long-wire repeaters for slew
-  misses, repair_design and repair_timing (setup at a 30 ps margin), and a
+  timing, split clock leaves, port registers moved to leaves (or a twin
+  leaf buffer one stage higher) near the registers' mean clock arrival at
+  SS and FF (6e7519b, top_eco_05), later clocks for the boundary registers
+  of slow input paths, driver strengthening and long-wire repeaters for
+  slew misses (also on the far-reaching register-driven inputs of the
+  strengthened cells, 0c2e35e), repair_design and repair_timing (setup at
+  a 30 ps margin), and a
   route of the whole block from its global routes (or, with
   `TOP_ECO_ROUTE=incremental`, of the changed nets only, with the whole
   block as the fallback). A second round runs only when the first round's
@@ -131,15 +137,27 @@ Open and known weaknesses:
   against 320 ps on one pin) and the record; in signoff_03, a fresh build
   of commit d342637, the top's repair stage stopped on its own script
   (fixed in 2386569), and the build resumed in the same folder failed the
-  clocks check's port register skew at TT and FF (pending row).
-- No stage of the flow measures the port registers' clock spread against
-  the clocks check's 47.15 ps (5% of the period) at TT and FF; the repair
-  stage keeps the boundary registers whose clocks it delays within 35 ps
-  of the mean at SS only. In signoff_03 four port registers stood up to
-  47.4 ps after the mean at TT and eight up to 49.9 ps at FF, the worst
-  `u_cache_wr/cache_wr_last`, which the repair did not delay: its clock
-  leaf hangs behind a long-wire repeater (`wire9786`). The clocks check
-  passed at SS.
+  clocks check's port register skew at TT and FF; in signoff_04, a fresh
+  build of commit 2b42f82, the top failed setup by 33.9 ps at SS on
+  `cache_rd_data[7]` (pending rows).
+- The port registers' clock spread is measured by the repair stage at SS
+  and FF only (its session loads those two corners), with the typical
+  corner taken to lie between them, as it did in signoff_03; its FF
+  reading stands about 5% above sign-off's. The tree stage itself still
+  puts long-wire repeaters on some branches and not on their twins
+  (`wire9786` in signoff_03 and signoff_04), which the repair stage then
+  works around; it moves only late registers to a twin leaf buffer.
+- The repair stage's first round has always left work for a second
+  (signoff_03, top_eco_05, signoff_04), which costs about an hour: slew
+  misses on register-driven nets that also reach a scan input far away,
+  once a neighbouring inverter was strengthened (repeaters added for this
+  case in 0c2e35e, not yet routed), and hold at FF on SRAM inputs whose
+  detoured nets the whole-block route shortens (about 18 ps on
+  `u_qbuf2/u_macro/wd_in[89]`; a step behind `ECO_SRAM_HOLD_PS` is off,
+  since no route has tried it).
+- One clean `make signoff` takes about five and a half hours at 8 threads
+  (signoff_04: tile build 33 minutes, top build 3 h 46 min with two repair
+  rounds, the top's sign-off an hour, DRC its longest check).
 - The top does not build the same layout twice: its tree stage's detailed
   placement mirrored two of 64,796 cells the other way in signoff_02, and
   the stages after it drifted (setup at sign-off +8.3 ps in signoff_01,
@@ -148,7 +166,12 @@ Open and known weaknesses:
   worst path 10.3 ps in signoff_01, one 270 um cache-read input path
   50.7 ps in signoff_02 (coupling to a neighbouring cache-read net that the
   repair had upsized and global routing then moved from M7 to M5,
-  top_eco_04), and 26.7 ps and 6.7 ps in signoff_03's two rounds.
+  top_eco_04), 26.7 ps and 6.7 ps in signoff_03's two rounds, and in
+  signoff_04's second round 53 ps on `cache_rd_data[7]` (+19.1 ps read
+  before that round, -33.9 ps after it), whose net from `wire21026` went
+  from 130.1 um with 66.5 um on M6 to 154.5 um on M2 to M5 although none of
+  its cells changed: the whole-block route does not keep a net's layers,
+  and the last round's route has no repair after it.
   `u_cache_rd` sits south of the query SRAMs, about 270 um from its ports
   on the north edge; placing its boundary registers nearer their ports or
   a wider spacing rule on those nets would take the cause away, and
@@ -210,7 +233,7 @@ Other targets:
 | `make tile-check` | floorplan and scan check of the placed tile |
 | `make tile-final tile-gds tile-handoff` | the tile's scan chains, clock tree, routing, fill, final database, GDS and hand-off views |
 | `make top-place` | top synthesis, floorplan, power grid and placement, on the routed tile's views |
-| `make top-final top-gds top-handoff` | the top's scan chains, clock trees, routing, routed repair, fill, final database, GDS and hand-off views (`TOP_ECO_ROUNDS` sets the most rounds of the repair stage, two by default, the second only if the routed top still misses timing, slew or clock slew; `TOP_ECO_ROUTE=incremental` routes only the changed nets, with the whole block as the fallback, where the default routes the whole block from its global routes; `TOP_ECO=0` fills the routed database without it) |
+| `make top-final top-gds top-handoff` | the top's scan chains, clock trees, routing, routed repair, fill, final database, GDS and hand-off views (`TOP_ECO_ROUNDS` sets the most rounds of the repair stage, two by default, the second only if the routed top still misses timing, slew or clock slew; `TOP_ECO_ROUTE=incremental` routes only the changed nets, with the whole block as the fallback, where the default routes the whole block from its global routes; `TOP_ECO=0` fills the routed database without it; `ECO_SRAM_HOLD_PS`, unset by default, buffers each SRAM input under that much hold after repair) |
 | `make signoff` | builds both levels, runs `signoff` on each and every own check (the tile's sign-off beside the top's build, the layout checks beside the top's sign-off), and prints a summary |
 | `make flat-timing top-skew` | flat timing and clock skew across the levels, from the sign-off runs' netlists and parasitics |
 | `make top-scan-sim top-check-channels top-slvt top-check-m7` | the top's scan shift, channel and utilization, SLVT and reserved-track checks |
