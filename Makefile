@@ -13,6 +13,12 @@ export QT_QPA_PLATFORM := offscreen
 YOSYS := yosys
 OPENROAD := openroad
 OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+# The top's detailed routes (the first and each repair round's) run alone
+# on the machine, and the router used 7.2 of its 8 threads (run signoff_05:
+# 6 h 55 min of processor time in 57 min 42 s), so they take 14 of the 15
+# cores. The count is fixed, so that a route repeats exactly.
+override TOP_ROUTE_THREADS := 14
+TOP_ROUTE_RUN := $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
 TIMER := /usr/bin/time -f "%e s, %M kB"
 
 # Kit
@@ -523,11 +529,11 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/grt | $(KIT_LIBS)
 top-route: $(TOP_DIR)/5_2_route.odb
 
 $(TOP_STAMPS)/route: $(TOP_DIR)/5_1_grt.odb FORCE
-	$(call restamp,$@,$< flow/top_route.tcl flow/top_common.tcl $(PLATFORM_TCL),$(PLATFORM_DIR))
+	$(call restamp,$@,$< flow/top_route.tcl flow/top_common.tcl $(PLATFORM_TCL),$(PLATFORM_DIR) threads=$(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 	@echo "make: detailed routing of $(TOP)"
-	$(TOP_ENV) $(TIMER) $(OPENROAD_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_DIR)/5_2_route.log
+	$(TOP_ENV) $(TIMER) $(TOP_ROUTE_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_DIR)/5_2_route.log
 
 # Routed repair
 # Each round has three sessions: one extracts the routed wires and lists
@@ -562,7 +568,7 @@ define eco_route
 for attempt in $(if $(filter incremental,$(TOP_ECO_ROUTE)),1 2,2); do \
   full=$$([ $$attempt -eq 2 ] && echo 1 || echo 0); \
   $(1) DB_IN=$(2) DB_OUT=$(3) ECO_STEP=route ECO_FULL_ROUTE=$$full \
-    $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl > $(4).$$attempt 2>&1; status=$$?; \
+    $(TIMER) $(TOP_ROUTE_RUN) flow/top_eco.tcl > $(4).$$attempt 2>&1; status=$$?; \
   cp $(4).$$attempt $(4); tail -n 5 $(4); \
   [ $$status -eq 0 ] && break; \
   [ $$attempt -eq 1 ] && grep -q 'DRT-1231' $(4) || exit 1; \
@@ -571,7 +577,7 @@ done; test -f $(3)
 endef
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
-	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS) route=$(TOP_ECO_ROUTE) sram_hold=$(ECO_SRAM_HOLD_PS))
+	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS) route=$(TOP_ECO_ROUTE) sram_hold=$(ECO_SRAM_HOLD_PS) threads=$(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_STAMPS)/eco | $(KIT_LIBS)
 	@echo "make: routed repair of $(TOP), $(TOP_ECO_ROUNDS) rounds"

@@ -187,7 +187,10 @@ top-slvt-fails: $(TOP_SLVT_DB)
 SIGNOFF_DIR := $(CHECKS_DIR)/signoff
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 TILE_SIGNOFF_RUN := signoff run signoff/$(TILE).toml --out build/signoff/$(TILE) -j 6
-TOP_SIGNOFF_RUN := signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6
+# The top's sign-off takes 12 cores: its DRC windows (244 of them, one core
+# each) set its length, about an hour at 6 cores in run signoff_04, and the
+# project's own checks beside it use one core at a time.
+TOP_SIGNOFF_RUN := signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 12
 
 .PHONY: signoff
 signoff:

@@ -705,6 +705,47 @@ if {$step eq "repair"} {
   }
   puts "eco: repeated the far loads of $repeated nets, $input_repeated of them inputs of strengthened cells"
 
+  # Estimate the nets that the edits above changed
+  # The extracted parasitics of a net stay in place when its pins change,
+  # and a new net has none. In run signoff_05's second round the repeater
+  # put before the far scan-input load of u_qbuf_write/merged[10]'s QN net
+  # left the net with its extracted 18.8 fF of wire for the 7 um that it
+  # kept (128 ps of slew at FF for 31 ps as routed), so hold repair read
+  # +36.9 ps on the path to u_qbuf1's wd_in[10], and sign-off read -1.9 ps
+  # on the final wires. Every net whose pins differ from the routed
+  # database's gets a placement estimate for its new pins here, before
+  # repair times it; the other nets keep their extracted parasitics.
+  # A placement estimate of every net comes first, since it sets up the
+  # estimator (a net estimated alone before that stops the session), and
+  # the extracted parasitics then replace it on every routed net. The
+  # estimator is set up only here, after the edits: set up before them, it
+  # stops the next buffer insertion on the nets that the edits left
+  # unestimated (EST-0104, in a trial of the second round). From here on
+  # repair estimates the nets that it changes itself for their placement;
+  # before, they kept the extracted parasitics of their old pins, or none.
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists net_before($name)] || $net_before($name) ne [net_signature $net]} {
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        error "eco: the timer has no net $name"
+      }
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
+  }
+  sta::delays_invalid
+  puts "eco: estimated $estimated nets whose pins this stage's edits changed"
+  report_corner_slack "routed after this stage's edits, changed nets estimated"
+
   # Repair slew, capacitance and fanout on the extracted wires
   repair_design
 
