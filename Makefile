@@ -559,6 +559,11 @@ TOP_ECO_ROUTE ?= full
 # than that after hold repair a buffer of its own (flow/top_eco.tcl; tried
 # in a repair session only, run top_eco_05).
 ECO_SRAM_HOLD_PS ?=
+# TOP_ECO_ESTIMATE says where the repair session gives the nets whose pins
+# changed their placement estimates: edits (before slew and setup repair,
+# commit 0829c37) or hold (before hold repair only); see flow/top_eco.tcl
+# and runs/top_eco_06.
+TOP_ECO_ESTIMATE ?= edits
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_2_eco.odb
 
@@ -577,7 +582,7 @@ done; test -f $(3)
 endef
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
-	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS) route=$(TOP_ECO_ROUTE) sram_hold=$(ECO_SRAM_HOLD_PS) threads=$(TOP_ROUTE_THREADS))
+	$(call restamp,$@,$< flow/top_eco.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) rounds=$(TOP_ECO_ROUNDS) route=$(TOP_ECO_ROUTE) sram_hold=$(ECO_SRAM_HOLD_PS) estimate=$(TOP_ECO_ESTIMATE) threads=$(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_STAMPS)/eco | $(KIT_LIBS)
 	@echo "make: routed repair of $(TOP), $(TOP_ECO_ROUNDS) rounds"
@@ -588,7 +593,7 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_STAMPS)/eco | $(KIT_LIBS)
 	  $(TOP_ENV) $(TOP_MACRO_ENV) DB_IN=$$db SDC=$(TOP_SDC) ECO_STEP=extract \
 	    $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl > $(TOP_DIR)/5_2_eco_r$${round}_extract.log 2>&1 || exit 1; \
 	  tail -n 3 $(TOP_DIR)/5_2_eco_r$${round}_extract.log; \
-	  $(TOP_ENV) $(TOP_MACRO_ENV) DB_IN=$$db SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) ECO_STEP=repair ECO_ROUND=$$round \
+	  $(TOP_ENV) $(TOP_MACRO_ENV) DB_IN=$$db SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) ECO_STEP=repair ECO_ROUND=$$round ECO_ESTIMATE=$(TOP_ECO_ESTIMATE) \
 	    $(TIMER) $(OPENROAD_RUN) flow/top_eco.tcl > $(TOP_DIR)/5_2_eco_r$${round}.log 2>&1 || exit 1; \
 	  grep -E '^(slack|eco: [0-9]+ new|eco: round)' $(TOP_DIR)/5_2_eco_r$${round}.log; \
 	  grep -q '^eco: round [0-9]* not needed' $(TOP_DIR)/5_2_eco_r$${round}.log && break; \

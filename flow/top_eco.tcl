@@ -705,7 +705,7 @@ if {$step eq "repair"} {
   }
   puts "eco: repeated the far loads of $repeated nets, $input_repeated of them inputs of strengthened cells"
 
-  # Estimate the nets that the edits above changed
+  # Estimate the nets whose pins changed
   # The extracted parasitics of a net stay in place when its pins change,
   # and a new net has none. In run signoff_05's second round the repeater
   # put before the far scan-input load of u_qbuf_write/merged[10]'s QN net
@@ -713,38 +713,61 @@ if {$step eq "repair"} {
   # kept (128 ps of slew at FF for 31 ps as routed), so hold repair read
   # +36.9 ps on the path to u_qbuf1's wd_in[10], and sign-off read -1.9 ps
   # on the final wires. Every net whose pins differ from the routed
-  # database's gets a placement estimate for its new pins here, before
-  # repair times it; the other nets keep their extracted parasitics.
-  # A placement estimate of every net comes first, since it sets up the
-  # estimator (a net estimated alone before that stops the session), and
-  # the extracted parasitics then replace it on every routed net. The
-  # estimator is set up only here, after the edits: set up before them, it
-  # stops the next buffer insertion on the nets that the edits left
-  # unestimated (EST-0104, in a trial of the second round). From here on
-  # repair estimates the nets that it changes itself for their placement;
-  # before, they kept the extracted parasitics of their old pins, or none.
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $spef
+  # database's gets a placement estimate for its new pins; the other nets
+  # keep their extracted parasitics. A placement estimate of every net
+  # comes first, since it sets up the estimator (a net estimated alone
+  # before that stops the session), and the extracted parasitics then
+  # replace it on every routed net. Set up before the stage's own edits,
+  # the estimator stops the next buffer insertion on the nets that the
+  # edits left unestimated (EST-0104, in a trial of the second round).
+  #
+  # From there on the resizer estimates the nets that it changes for their
+  # placement, a resized cell's too, which reads a long routed net at its
+  # Steiner length. ECO_ESTIMATE says where the estimate comes:
+  # - edits (commit 0829c37, run signoff_06): after the edits, before slew
+  #   and setup repair. In a trial of that round 1 on signoff_05's route,
+  #   setup repair took u_cache_rd/place8414 from BUFx4f only to BUFx5
+  #   (BUFx12f on the extracted wires in signoff_05), read +30.6 ps, and the
+  #   route of that round read -3.6 ps on u_cache_rd/border_data[68]
+  #   (runs/top_eco_06);
+  # - hold: after setup repair, before hold repair, so that slew and setup
+  #   repair run on the extracted wires as in signoff_05 and only hold
+  #   repair, which inserted buffers and resized nothing in every round so
+  #   far, runs with the estimator set up; the stage's edits are then timed
+  #   on their stale parasitics until setup repair has run (runs/top_eco_06,
+  #   repair sessions only, not routed).
+  set estimate_at [expr {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) ne "" ? $::env(ECO_ESTIMATE) : "edits"}]
+  if {$estimate_at ni {edits hold}} {
+    error "eco: ECO_ESTIMATE is '$estimate_at', not edits or hold"
   }
-  set estimated 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+  proc estimate_changed_nets {label} {
+    global block corners spef net_before
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $spef
     }
-    set name [$net getName]
-    if {![info exists net_before($name)] || $net_before($name) ne [net_signature $net]} {
-      set sta_net [sta::find_net $name]
-      if {$sta_net eq "NULL" || $sta_net eq ""} {
-        error "eco: the timer has no net $name"
+    set estimated 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
       }
-      est::estimate_parasitic_net $sta_net
-      incr estimated
+      set name [$net getName]
+      if {![info exists net_before($name)] || $net_before($name) ne [net_signature $net]} {
+        set sta_net [sta::find_net $name]
+        if {$sta_net eq "NULL" || $sta_net eq ""} {
+          error "eco: the timer has no net $name"
+        }
+        est::estimate_parasitic_net $sta_net
+        incr estimated
+      }
     }
+    sta::delays_invalid
+    puts "eco: estimated $estimated nets whose pins changed in this stage"
+    report_corner_slack $label
   }
-  sta::delays_invalid
-  puts "eco: estimated $estimated nets whose pins this stage's edits changed"
-  report_corner_slack "routed after this stage's edits, changed nets estimated"
+  if {$estimate_at eq "edits"} {
+    estimate_changed_nets "routed after this stage's edits, changed nets estimated"
+  }
 
   # Repair slew, capacitance and fanout on the extracted wires
   repair_design
@@ -770,6 +793,9 @@ if {$step eq "repair"} {
   set hold_setup_margin 20
   set hold_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+  if {$estimate_at eq "hold"} {
+    estimate_changed_nets "routed after setup repair, changed nets estimated"
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
 
   # Give the SRAM inputs more hold
