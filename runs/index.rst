@@ -242,3 +242,21 @@ stage was not reached.
      - 0 (router violations)
      - -
      - tile 4,759.8 um2
+   * - `top_eco_06 <top_eco_06/record.rst>`_
+     - agu
+     - trials on signoff_05's databases of the repair stage's placement estimates for the nets whose pins its edits change (0829c37, and TOP_ECO_ESTIMATE=hold of 8dd84a9); one round 1 routed: -3.6 ps setup after its route, from setup repair reading resized nets at their placement
+     - +30.6 (repair session, round 1, 0829c37); -3.6 (after that round's route); +24.4 (repair session, hold setting)
+     - -3.6 (after the route)
+     - +10.0 (FF, repair sessions); -0.4 (FF, after the route)
+     - 0 (router violations)
+     - -
+     - -
+   * - `signoff_06 <signoff_06/record.rst>`_
+     - both
+     - clean make signoff of 0829c37 (placement estimates for the nets whose pins the repair stage's edits change; top routes at 14 threads, top sign-off at 12 cores): tile SIGNOFF PASS (28 checks); top built with two repair rounds, SIGNOFF PASS (30 checks); every own script passed (flat timing: register setup +17.3 ps, hold +4.4 ps at FF; skew 96.5/79.5 ps, tiles -16.6..+15.0 ps); 4 h 54 min
+     - tile +14.7; top +19.6
+     - 0
+     - tile +10.5; top +4.4 (FF)
+     - 0 (router violations)
+     - 0 (sign-off's drc check)
+     - top 10,846 um2 of cells, 758,760 um of wire; tile 4,759.8 um2

@@ -9,53 +9,43 @@ by 16 keys, split over eight hardened tiles (`agu_tile`), produces one 64 x 16
 block of BF16 scores every 128 cycles. It is built in ASAP7 for 1.06 GHz
 (0.943 ns) at the slow corner, with its own Yosys and OpenROAD flow.
 
-![Top floorplan](runs/signoff_01/agu_floorplan.png)
+![Top floorplan](runs/signoff_06/agu_floorplan.png)
 
-*The top level `agu` of run signoff_01, the clean `make signoff` build:
+*The top level `agu` of run signoff_06, the clean `make signoff` build:
 eight tiles in two columns with their pins on the inner edge, the ten
 SRAMs, the 8 um channels, and the centre column's cells coloured by unit,
 with the clock, hold and repair buffers apart (drawn by
 `flow/floorplan_image.py`, `make top-floorplan-image`). The tile's own
 floorplan is in `runs/tile_route_01/agu_tile_floorplan.png`.*
 
-**Status: release 1.0; the top is signed off on the build of run
-signoff_01 only. No single clean `make signoff` has passed at the top
-since: signoff_02 (the release commit built again) failed setup, slew and
-the record, signoff_03 (commit d342637) stopped in the top's repair stage,
-and signoff_04 (commit 2b42f82) failed the top's setup by 33.9 ps on one
-cache-read input path.** Run signoff_01, one `make signoff` on a fresh
-clone with an empty build folder, gave SIGNOFF PASS at the tile and, once
-its record was written, at the top (`signoff run --record`, then
-`--release` with 28 and 30 checks); release 1.0 (commit 57f1488) hands off
-that build's views. Run signoff_02 repeated it on a fresh clone of 57f1488:
-the tile passed, but the top came out different and failed setup by 33.3
-ps on a cache-read input path that the repair stage's whole-block route had
-slowed (runs signoff_02, top_eco_04). Run signoff_03 (a clean build of
-d342637, resumed after a script error) failed only the clocks check's port
-register skew at TT and FF. Commit 6e7519b makes the repair stage hold the
-port registers near the registers' mean clock arrival at SS and FF
-(top_eco_05). Run signoff_04, a clean build of 2b42f82, repeated
-signoff_03's top byte for byte up to detailed routing; the tile passed
-again, the repair stage moved the eight late port registers and ran two
-rounds, and every own check passed (the flat timing and skew figures are
-from those scripts run outside make on the same sign-off outputs, see the
-record). The top's sign-off: SIGNOFF FAIL, 28 checks passed (the clocks check among them, port register skew 38.0, 36.2 and 35.8 ps at SS, TT and FF against 47.15 ps), failed slack and record. The setup miss came
-from the repair stage's second round: its setup repair swapped the two
-inputs of a cache-read AND gate, so the 150 um net into it was laid again
-from a new global route on M2 to M5 where the first round's route had used
-M6 (runs/signoff_04). Commit f05f063 makes the routed repair keep
-commutative pins and buffers and empties `signoff/pending` for the next
-clean run. Run signoff_05, a clean `make signoff` of f05f063: the tile
-passed sign-off again; the top built with two repair rounds and no pin
-swapped (setup +12.6 ps at SS in the flow's final report, the setup items
-pass at sign-off, and the clocks check passes), but the top's sign-off
-fails hold at FF by 1.9 ps on two SRAM inputs (`signoff/pending`): the
-second round's slew repeater took a far scan input off a register's QN
-net, and the session went on timing hold with that net's old, long-wire
-parasitics. Its remaining checks, flat timing and skew had not ended when
-this was written (runs/signoff_05). The table below gives run
-signoff_01's figures (commit 1092112, the same flow as the release
-commit), with later runs' where they differ.
+**Status: run signoff_06, one `make signoff` on a fresh clone of commit
+0829c37 with an empty build folder, gave SIGNOFF PASS at both levels with
+every own script passing (runs/signoff_06).** Tile: 28 checks, setup
++14.7 ps at SS, hold +10.5 ps. Top: 30 checks, setup +19.6 ps at
+SS, hold +4.4 ps at FF, the clocks check (port register skew among its 16
+items) and electrical passing. Scan shift at both levels, four-state, SLVT
+share, channels, M7 tracks, the hand-off views and their check, flat timing
+and the skew across the levels passed in the same make. Commit 0829c37
+gives the nets whose pins the routed repair stage's own edits change a
+placement estimate before repair times them, the cause of signoff_05's
+hold miss (runs/top_eco_06), and runs the top's detailed routes at 14
+threads and the top's sign-off at 12 cores; the run took 4 h 54 min.
+Later commits add `TOP_ECO_ESTIMATE`, whose default keeps 0829c37's flow,
+and the records. Release 1.0 (commit 57f1488) still hands off signoff_01's
+build; no release has been made from signoff_06.
+
+Earlier clean runs: signoff_01 passed at the tile and, once its record was
+written, at the top (`signoff run --record`, then `--release`); signoff_02
+(the release commit built again) failed the top's setup, slew and record;
+signoff_03 (d342637) stopped in the top's repair stage and, resumed,
+failed the clocks check's port register skew; signoff_04 (2b42f82) failed
+the top's setup by 33.9 ps on one cache-read input path after a pin swap
+in the repair stage's second round; signoff_05 (f05f063) failed the top's
+hold at FF by 1.9 ps on two SRAM inputs, timed by the repair session on a
+repeated net's stale parasitics. The top still does not build the same
+layout twice (the mirroring step, top_place_03), so each clean run is a new
+draw of the top. The table below gives run signoff_06's figures where it
+measured them and run signoff_01's otherwise.
 
 ## Targets and results
 
@@ -63,10 +53,10 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns | tile +15.1 ps; top +8.3 ps (signoff_02: -33.3 ps on one input path, fails; signoff_03: tile +14.7 ps, top +23.8 ps, sign-off's slack check passes; signoff_04: tile +14.7 ps, top -33.9 ps on `cache_rd_data[7]`, fails; signoff_05: tile +14.7 ps, top +12.6 ps in the flow's final report, sign-off's setup items pass) | signoff_01 to signoff_05 |
-| Hold at FF | >= 0 | tile +11.7 ps; top +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT, both modes (signoff_02: +5.8 ps at FF; signoff_03: tile +10.5 ps, top +4.3 ps at FF, +13.9 ps at SS; signoff_04: tile +10.5 ps, top +8.3 ps at FF; signoff_05: tile +10.5 ps, top -1.9 ps at FF on two SRAM inputs, fails) | signoff_01 to signoff_05 |
-| Worst flat slack across the levels | >= 0 | register paths: setup +9.1 ps at SS, hold +5.4 ps at FF, +10.6 ps at SS, +12.3 ps at TT; into the tiles hold +6.4 ps at FF, out of them setup +47.4 ps at SS; both modes at SS, TT and FF (signoff_02: setup +8.6 ps, hold +3.2 ps at FF into the tiles, passes; signoff_04, the scripts run outside make on its sign-off outputs: register setup +17.3 ps at SS, hold +6.5 ps at FF, into the tiles hold +6.5 ps at FF, passes) | signoff_01, signoff_02, signoff_04 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks, also with `--release`); top PASS (29 checks) on the clean build once its record was written, `--release` PASS (30 checks, its record compared); `make signoff`'s own top run failed only its record check; signoff_02 (same commit as release 1.0, built again): tile PASS, top FAIL on slack, electrical and record; signoff_03: tile PASS, top stopped in its repair stage, and SIGNOFF FAIL (29 checks pass) on the clocks check's port register skew once resumed; signoff_04: tile PASS, top SIGNOFF FAIL (28 checks pass) on slack and record, setup -33.9 ps; signoff_05: tile PASS, top fails slack (hold -1.9 ps at FF), its other checks not all ended when recorded | signoff_01 to signoff_05 |
+| Core clock at SS, setup | 0.943 ns | signoff_06: tile +14.7 ps, top +19.6 ps (+94.0 ps at TT, +136.0 ps at FF). Earlier: signoff_01 tile +15.1 ps, top +8.3 ps; signoff_02 -33.3 ps on one input path, fails; signoff_03 top +23.8 ps; signoff_04 -33.9 ps on `cache_rd_data[7]`, fails; signoff_05 top +12.6 ps in the flow's final report | signoff_06 |
+| Hold at FF | >= 0 | signoff_06: tile +10.5 ps; top +4.4 ps at FF, +13.1 ps at SS, +15.2 ps at TT, both modes. Earlier: signoff_01 top +5.4 ps at FF; signoff_03 +4.3 ps; signoff_04 +8.3 ps; signoff_05 -1.9 ps on two SRAM inputs, fails | signoff_06 |
+| Worst flat slack across the levels | >= 0 | signoff_06, inside `make signoff`: register paths setup +17.3 ps at SS, hold +4.4 ps at FF, +13.1 ps at SS, +15.2 ps at TT; into the tiles hold +5.6 ps at FF, out of them setup +43.1 ps at SS; both modes at SS, TT and FF (signoff_01: setup +9.1 ps, hold +5.4 ps) | signoff_06 |
+| Sign-off | SIGNOFF PASS at both levels | signoff_06, one `make signoff` from a clean checkout: tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks, its record compared). Earlier: signoff_01 passed at the top only once its record was written; signoff_02 to signoff_05 failed at the top | signoff_06 |
 | Throughput | 8 scores a cycle (8000 a kcycle) | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
 | Tile utilization | <= 58% | 56.7% at sign-off | signoff_01 |
@@ -74,13 +64,13 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 | Channels between tiles | <= 10 um | 8.022 um, all six | signoff_01 |
 | Die outline | at most 119,300 um2, about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | signoff_01 |
 | Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized | first_synthesis |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.22%; top VSS 1.73% (12.1 mV), VDD 1.66% (11.6 mV) | signoff_01 |
-| Power on the workload | estimate | top 186.1 mW, tile 11.7 mW (SRAM power from their views only) | signoff_01 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.22% (signoff_01); top VSS 1.73% (12.1 mV), VDD 1.66% (11.6 mV) | signoff_01, signoff_06 |
+| Power on the workload | estimate | top 185.8 mW, tile 11.7 mW (SRAM power from their views only) | signoff_06 |
 | SLVT share per level | <= 25% | tile 0.30%, top 0.38% | signoff_01 |
 | Reserved M7 tracks clear | no wire of the unit | clear on the final top (2,867 signal wire shapes on M7, none on or beside a reserved line); the top's abstract leaves the reserved lines open | signoff_01 |
-| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | spread 69.5 ps at SS and 61.8 ps at FF; tiles -4.3 to +20.1 ps from the top's mean at SS, -9.8 to +17.5 ps at FF (signoff_02: 62.0 and 57.3 ps, tiles -16.1 to +14.2 ps; signoff_04, run outside make: 97.0 and 77.5 ps, tiles -9.7 to +13.2 ps at SS, -14.5 to +16.2 ps at FF) | signoff_01, signoff_02, signoff_04 |
-| Clock slew at TT | 60 ps | tile 27.9 ps, top 44.1 ps (signoff_02: 49.2 ps) | signoff_01, signoff_02 |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20, top 28/30 and 20/20 | signoff_01 |
+| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top, at SS and FF | signoff_06: spread 96.5 ps at SS and 79.5 ps at FF; tiles -12.3 to +11.1 ps from the top's mean at SS, -16.6 to +15.0 ps at FF (signoff_01: 69.5 and 61.8 ps) | signoff_06 |
+| Clock slew at TT | 60 ps | tile 27.9 ps (signoff_01); top 45.0 ps, port registers within 37.0, 35.5 and 35.1 ps of their mean at SS, TT and FF against 47.15 ps | signoff_01, signoff_06 |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29/30 and 20/20 (signoff_01), top 28/30 and 20/20 | signoff_01, signoff_06 |
 | Coverage | 90% of lines and branches | tile 100% and 98.0%; top 100% and 99.5% | signoff_01 |
 | Gate-level runs | every bench run on both netlists | 24 of 24 items at each level | signoff_01 |
 
@@ -103,6 +93,12 @@ Closed, with the runs above:
   Every run also passes on the synthesized and final netlists of both
   levels (gatesim in sign-off, signoff_01).
 - One `make signoff` on a fresh clone with an empty build folder
+  (signoff_06, commit 0829c37): SIGNOFF PASS at the tile (28 checks) and
+  at the top (30 checks, its record compared), and every own script passed
+  in the same make: scan shift at both levels, four-state, SLVT share,
+  channels and utilization, reserved M7 tracks, the hand-off views and
+  their check, flat timing and the skew across the levels.
+- An earlier `make signoff` on a fresh clone with an empty build folder
   (signoff_01): SIGNOFF PASS at the tile, and at the top every check but
   the record, which failed because the repair stage had moved the setup
   figure (+8.3 ps against the recorded -16.8 ps); `signoff run --record`
@@ -120,8 +116,9 @@ Closed, with the runs above:
   SS and FF (6e7519b, top_eco_05), later clocks for the boundary registers
   of slow input paths, driver strengthening and long-wire repeaters for
   slew misses (also on the far-reaching register-driven inputs of the
-  strengthened cells, 0c2e35e), repair_design and repair_timing (setup at
-  a 30 ps margin), and a
+  strengthened cells, 0c2e35e), placement estimates for the nets whose
+  pins those edits change (0829c37, top_eco_06), repair_design and
+  repair_timing (setup at a 30 ps margin), and a
   route of the whole block from its global routes (or, with
   `TOP_ECO_ROUTE=incremental`, of the changed nets only, with the whole
   block as the fallback). A second round runs only when the first round's
@@ -141,24 +138,24 @@ Closed, with the runs above:
 
 Open and known weaknesses:
 
-- `make signoff` has not given SIGNOFF PASS at the top in one run. In
-  signoff_01 its top run failed the record check alone, before the record
-  was written again; in signoff_02, a fresh build of the release commit,
-  the top failed setup (-33.3 ps at SS, `cache_rd_data[6]`), slew (321.3 ps
-  against 320 ps on one pin) and the record; in signoff_03, a fresh build
-  of commit d342637, the top's repair stage stopped on its own script
-  (fixed in 2386569), and the build resumed in the same folder failed the
-  clocks check's port register skew at TT and FF; in signoff_04, a fresh
-  build of commit 2b42f82, the top failed setup by 33.9 ps at SS on
-  `cache_rd_data[7]`; in signoff_05, a fresh build of f05f063, the top's
-  setup held (the pin swap fix), and its sign-off failed hold at FF by
-  1.9 ps on `u_qbuf1/u_macro/wd_in[10]` and one more SRAM input (pending
-  rows). Cause: round 2 repeated the far scan-input load of
-  `u_qbuf_write/merged[10]`'s QN net for slew, and hold repair then timed
-  the shortened net on its stale extracted parasitics (21.1 fF; 4.3 fF
-  once routed), reading +36.9 ps. The repair stage's own edits (repeaters,
-  strengthened drivers) leave their nets' old parasitics in place for the
-  rest of the session; nothing fixes that yet.
+- Only one clean `make signoff` (signoff_06) has passed at both levels;
+  the five before it did not (signoff_01 failed only the top's record
+  check, since the repair stage had moved the setup figure; signoff_02 to
+  signoff_05 failed at the top, see the status above and their records).
+  The top is a new draw each time (the mirroring step), and the repair
+  stage's last whole-block route has no repair after it: it took 11.2 ps
+  of setup in signoff_06, 17.5 ps in signoff_05, 53 ps in signoff_04.
+- The routed repair stage's placement estimates (0829c37) are set up
+  before slew and setup repair, and from there on the resizer estimates
+  every net of a cell that it resizes at its placement: setup repair then
+  reads long routed nets short. In a trial of round 1 on signoff_05's route
+  (top_eco_06) it stopped `u_cache_rd/place8414` at BUFx5 where signoff_05,
+  on the extracted wires, had gone to BUFx12f; the session read +30.6 ps
+  and that round's route -3.6 ps on `u_cache_rd/border_data[68]`.
+  `TOP_ECO_ESTIMATE=hold` (8dd84a9) gives the estimates before hold repair
+  only and repeats signoff_05's slew and setup repair exactly in repair
+  sessions, but no route or clean run has tried it; the default is still
+  0829c37's.
 - The port registers' clock spread is measured by the repair stage at SS
   and FF only (its session loads those two corners), with the typical
   corner taken to lie between them, as it did in signoff_03; its FF
@@ -174,9 +171,10 @@ Open and known weaknesses:
   detoured nets the whole-block route shortens (about 18 ps on
   `u_qbuf2/u_macro/wd_in[89]`; a step behind `ECO_SRAM_HOLD_PS` is off,
   since no route has tried it).
-- One clean `make signoff` takes about five and a half hours at 8 threads
-  (signoff_04: tile build 33 minutes, top build 3 h 46 min with two repair
-  rounds, the top's sign-off an hour, DRC its longest check).
+- One clean `make signoff` takes about five hours (signoff_06: tile build
+  38 minutes, top build 3 h 34 min with two repair rounds and its routes
+  at 14 threads, the top's sign-off 36 minutes at 12 cores; signoff_05
+  took 5 h 56 min to the end of the top's build at 8 threads).
 - The top does not build the same layout twice: its tree stage's detailed
   placement mirrored two of 64,796 cells the other way in signoff_02, and
   the stages after it drifted (setup at sign-off +8.3 ps in signoff_01,
