@@ -90,7 +90,8 @@ antenna, rebuilt and faults (``signoff_top.txt``). Figures from its report
 Own checks
 ----------
 
-Every step of ``make signoff`` passed (``make_signoff.txt``; the summary
+Every step of ``make signoff`` passed (``make_signoff.txt``, and its
+console output in ``make_signoff_log.txt``; the summary
 was written at 14:38, 4 h 54 min after the start): scan shift at both
 levels, four-state, SLVT at both levels, channels, M7 tracks, the hand-off
 views and their check, flat timing (417 s) and the skew across the levels

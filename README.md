@@ -44,8 +44,8 @@ in the repair stage's second round; signoff_05 (f05f063) failed the top's
 hold at FF by 1.9 ps on two SRAM inputs, timed by the repair session on a
 repeated net's stale parasitics. The top still does not build the same
 layout twice (the mirroring step, top_place_03), so each clean run is a new
-draw of the top. The table below gives run signoff_06's figures where it
-measured them and run signoff_01's otherwise.
+draw of the top. The table below gives run signoff_06's figures (commit
+0829c37) where it measured them and run signoff_01's otherwise.
 
 ## Targets and results
 
