@@ -429,8 +429,9 @@ Neighbouring units
 
 The projection engine must send every new key that a query block scores
 before the queries of the block after next, or the block can deadlock. The
-key cache must deliver each key block's 64 beats within 120 cycles for the
-block to keep eight scores a cycle. Back-pressure on ``score_ready`` stalls
+key cache must deliver each key block's 64 beats within 120 cycles, counting
+only the cycles in which ``cache_rd_ready`` is high, for the block to keep
+eight scores a cycle. Back-pressure on ``score_ready`` stalls
 the whole block.
 
 ``score_last`` is 1 only on beat 127 of the last key block of each query

@@ -197,9 +197,9 @@ so every vector is four transfers from the first transfer after the core
 reset, and a ``proj_last`` on the wrong beat or a missing one only sets sticky
 bit 4.
 
-The rotation path takes one vector every 16 cycles, and a query then takes 128
-cycles to load into the query buffer. A sender that is faster sees
-``proj_ready`` low.
+The rotation path takes one vector every 16 cycles, and a query then takes 209
+cycles to load into the query buffer, so 64 queries load in about 13,400
+cycles. A sender that is faster sees ``proj_ready`` low.
 
 Cache-write stream
 ~~~~~~~~~~~~~~~~~~
@@ -259,8 +259,9 @@ The unit places two rules on its senders.
   into the buffer of query block ``p`` only after the last score of ``p`` has
   been computed, and its first query holds every vector behind it until then.
 - For full throughput, the cache-read stream must transfer the 64 beats of
-  each key block within 120 cycles, counted from the first cycle in which
-  ``cache_rd_ready`` is high while beat 0 of that block is the next beat due.
+  each key block within 120 cycles, counting only the cycles in which
+  ``cache_rd_ready`` is high, from the first such cycle in which beat 0 of that
+  block is the next beat due.
 
 With ``score_ready`` high, ``key_blocks`` of 256 or more and the cache-read
 stream at that rate, the unit sustains one score block every 128 cycles, which
@@ -408,6 +409,11 @@ A framing error never changes how data is handled. The bits are cleared by a
 core reset and by a configuration transfer with ``status_clear`` = 1 when it
 lands in the core. A bit that is set and cleared in the same cycle ends set.
 
+Bits 4 and 5 are set within 4 cycles of the transfer that breaks the rule.
+Bits 0 to 2 are set when the token is quantized, before a key's first beat on
+the cache-write stream and before a query's block starts. Bit 3 is set no later
+than the transfer of the saturated score.
+
 The core sends its sticky byte to the ring whenever the byte differs from the
 last one sent and no status transfer is in flight. The ring's copy follows a
 change of the core's byte within 13 ``ring_clk`` cycles.
@@ -491,14 +497,18 @@ A configuration takes effect at the start of the next query block after it
 lands. It applies from query block ``p+1``, and not to ``p``, when it lands
 after the first beat of query block ``p``'s scores has been transferred and
 before beat 0 of the last key block of query block ``p`` has been transferred
-on the cache-read stream. Outside that window it may apply from either of the
-two neighbouring query blocks.
+on the cache-read stream. It applies to query block ``p`` when it lands before
+the later of two transfers: ``p``'s 64th query and beat 63 of ``p``'s first key
+block. Outside that window it may apply from either of the two neighbouring
+query blocks.
 
 
 Resets
 ------
 
-Both clocks must run during their resets. A reset of one domain alone leaves
+Both clocks must run at all times. The cycle bounds in this document hold
+while the ``ring_clk`` period is at least 10 ``clk`` periods and at most 24 ns,
+which the rated clocks meet. A reset of one domain alone leaves
 the other domain running. At power-up, assert ``ring_rst_n`` no later than
 ``rst_n``, with ``ring_clk`` running.
 
@@ -516,7 +526,9 @@ their valid is 0.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles. Let ``H`` be the first
 edge at which it is sampled high. The core leaves reset at edge ``H+2`` and
-asks the ring for a fresh copy of the configuration. For 63 cycles after it leaves reset the
+asks the ring for a fresh copy of the configuration. The first configuration
+transfer that lands after the core leaves reset counts as the fresh copy, also
+one that the ring sent before or during the reset. For 63 cycles after it leaves reset the
 core starts no crossing, so that a transfer cut short by the reset has settled
 on the ring side. It keeps ``proj_ready`` and ``cache_rd_ready`` at 0 until
 that copy has landed, which happens within 70 ``clk`` cycles and 12
@@ -600,14 +612,18 @@ Back-pressure
      - ``proj_ready`` is 0 during a core reset and until the configuration
        arrives, while the rotation path is busy, while a key waits for the
        cache-write stream, while a query waits for ``qbuf_write``, and while a
-       query of block ``p+2`` waits for the buffer of block ``p``.
+       query of block ``p+2`` waits for the buffer of block ``p``. The
+       rotation path holds up to five vectors, the waiting one included, so
+       ``proj_ready`` falls once they have been taken.
    * - cache-write
      - With ``cache_wr_ready`` at 0 the key stays on the port. The rotation
        path stops behind it, and then ``proj_ready`` falls.
    * - cache-read
      - ``cache_rd_ready`` is 0 during a core reset and until the configuration
-       arrives, while the key-memory slot of the next beat is still being read,
-       and while the key-scale bank of the next block still serves a drain.
+       arrives. While the key-memory slot of the next block is still being
+       read, or its key-scale bank still serves a drain, beat 0 of that block
+       is taken into the input register, and the later beats wait, with
+       ``cache_rd_ready`` at 0, until the slot and the bank are free.
        Back-pressure on the score stream fills the key memories and so holds
        this stream too.
    * - score
@@ -664,12 +680,15 @@ or resource.
        holds the projection stream meanwhile.
    * - key block ``k+2`` arrives while key block ``k`` holds the key-memory
        slot
-     - Its beats wait, with ``cache_rd_ready`` at 0, until ``key_turn`` has
-       read the last group of block ``k``. A key memory is not read and
+     - Beat 0 is taken into the input register, and the later beats wait,
+       with ``cache_rd_ready`` at 0, until ``key_turn`` has read the last group
+       of block ``k``. A key memory is not read and
        written at one address in the same cycle.
    * - key block ``k+4`` arrives while key block ``k`` holds the key-scale
        bank
-     - Its beats wait until the drain of block ``k`` has finished.
+     - Beat 0 is taken into the input register, and the later beats wait,
+       with ``cache_rd_ready`` at 0, until the drain of block ``k`` has
+       finished.
    * - score block ``b`` is ready while score block ``b-2`` holds the score
        place
      - The dump of block ``b`` waits until block ``b-2`` has been read out

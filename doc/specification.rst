@@ -110,7 +110,7 @@ the score buffer and sends them on the score stream.
      - top
      - read-modify-write of one query into the loading query buffer, query
        scale to its tile
-     - 192 cycles a query
+     - 209 cycles a query
    * - ``cache_rd``
      - top
      - writes cached keys into the key memories and their scales into the
@@ -149,9 +149,9 @@ the score buffer and sends them on the score stream.
 The rotation path takes one vector every 16 cycles. A query block with 64 new
 keys is 128 vectors, and at 256 key blocks it lasts 32,768 cycles, so the
 average need is one vector every 256 cycles and the margin covers bursts from
-the projection engine. Loading a query takes 128 cycles because the query SRAM
-has no write mask, and 64 queries load in 8,192 cycles, a quarter of that
-query block's time.
+the projection engine. Loading a query takes 209 cycles, and 64 queries load
+in about 13,400 cycles, about 41% of that query block's time, so the eight
+scores a cycle still hold.
 
 
 Memories
@@ -192,11 +192,13 @@ Buffer A is SRAMs 0 (left) and 1 (right), and buffer B is SRAMs 2 and 3. Word
 ``a`` of a side's SRAM holds dimension ``2a`` in bits 127:0 and dimension
 ``2a+1`` in bits 255:128. Within each half, tile ``t mod 4`` has bits
 ``32(t mod 4)+31`` to ``32(t mod 4)`` and row ``r`` of that tile has the nibble
-at ``4r+3:4r``. A read every other cycle therefore supplies two columns, and a
-query is written by read-modify-write of all 64 words at three cycles each:
-read, merge into a register, write. The register is there because the query
-SRAMs stand on both sides of the centre column. A query block then loads in
-about 12,300 cycles, well inside the 32,768 cycles of 256 key blocks.
+at ``4r+3:4r``. A read every other cycle therefore supplies two columns. The
+macros have no write mask, so a query is written by read-modify-write of all
+64 words at three cycles each: read, merge into a register, write. The register is there because the query
+SRAMs stand on both sides of the centre column. A query then takes 209
+cycles, 192 for the read-modify-write and 17 to hand over the next query from
+the rotation path, and a query block loads in about 13,400 cycles, well inside
+the 32,768 cycles of 256 key blocks.
 
 Beat ``m`` of key ``j`` in a key block carries dimensions ``32m`` to
 ``32m+31``. Its bits 63:0 go to the even key memory and bits 127:64 to the odd
@@ -267,8 +269,9 @@ The number of key blocks per query block comes from the ring field
 ``key_blocks``, and at least 256 (4,096 keys) is needed for full throughput. A
 new value takes effect at the next query-block boundary. Throughput is 1,024
 scores every 128 cycles. It needs ``score_ready`` high and each key block's
-64 beats delivered within 120 cycles, a little more than half the beat rate,
-so ``cache_rd`` accepts one beat every cycle. Back-pressure from the score
+64 beats delivered within 120 cycles, counting only the cycles in which
+``cache_rd_ready`` is high. That is a little more than half the beat rate, so
+``cache_rd`` accepts one beat every cycle. Back-pressure from the score
 stream holds the next dump, then fills the key memories and lowers
 ``cache_rd_ready``.
 
