@@ -31,6 +31,8 @@ module cache_rd (
   reg [127:0] border_data;
   reg [15:0]  border_scale;
   reg         border_last;
+  reg         border_fresh;
+  reg [1:0]   port_beat;
 
   reg [5:0]   beat;
   reg [1:0]   block;
@@ -54,9 +56,11 @@ module cache_rd (
   always @(posedge clk) begin
     if (!rst_n) begin
       border_valid <= 1'b0;
+      border_fresh <= 1'b0;
       cache_rd_ready <= 1'b0;
     end else begin
       border_valid <= border_valid_next;
+      border_fresh <= cache_rd_ready;
       cache_rd_ready <= enable && !(border_valid_next && !writable_next);
     end
   end
@@ -87,11 +91,17 @@ module cache_rd (
   end
 
   // Flag a last that is not on the fourth beat
+  // The check runs on the beat just transferred, with a count of its own,
+  // because a beat can wait in the boundary register for its slot.
+  wire border_new = border_fresh && border_valid;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      port_beat <= 2'd0;
       framing_error <= 1'b0;
     end else begin
-      framing_error <= take && (border_last != (beat[1:0] == 2'd3));
+      port_beat <= port_beat + {1'b0, border_new};
+      framing_error <= border_new && (border_last != (port_beat == 2'd3));
     end
   end
 

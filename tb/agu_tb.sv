@@ -1128,14 +1128,9 @@ module agu_tb;
     ring_pulse_update();
   endtask
 
-  // The update also resends the configuration that the chain holds
-  task automatic ring_check_status(input logic [7:0] expected, input string label);
+  // Capture the status at the next ring edge and shift the chain's word back in
+  task automatic ring_read_status(input logic [7:0] expected, input string label);
     logic [31:0] previous;
-    logic [31:0] held;
-    held = ring_config(held_blocks, 1'b0);
-    if (!ring_word_known || ring_word[23:0] != held[23:0])
-      ring_load(held, ring_top_known, ring_word[31:24]);
-    repeat (16) @(posedge ring_clk);
     ring_pulse_update();
     ring_exchange(ring_word, previous);
     if (previous[23:0] !== ring_word[23:0])
@@ -1144,6 +1139,16 @@ module agu_tb;
       fail($sformatf("status %s: read %h, expected %h", label, previous[31:24], expected));
     else
       $display("progress: status %s reads %h as expected, cycle %0d", label, previous[31:24], cycle);
+  endtask
+
+  // The update also resends the configuration that the chain holds
+  task automatic ring_check_status(input logic [7:0] expected, input string label);
+    logic [31:0] held;
+    held = ring_config(held_blocks, 1'b0);
+    if (!ring_word_known || ring_word[23:0] != held[23:0])
+      ring_load(held, ring_top_known, ring_word[31:24]);
+    repeat (16) @(posedge ring_clk);
+    ring_read_status(expected, label);
   endtask
 
   task automatic ring_clear_status;
@@ -1544,6 +1549,58 @@ module agu_tb;
     ring_clear_status();
     wait_cycles(200);
     ring_check_status(8'h00, "after clear");
+  endtask
+
+  // A cached key with its last flag on beat 0 waits at the boundary while both key-memory slots are full
+  task automatic test_read_framing;
+    int first;
+    int framing_seen;
+    longint start_cycle;
+    longint first_cycle;
+    longint taken_cycle;
+    watchdog_limit = cycle + 20000;
+    ring_write(3);
+    settle_config();
+
+    // Queue key blocks 0 and 1, then key 0 of block 2 with its last flag on beats 0 and 3
+    first = key_length;
+    framing_seen = read_framing_count;
+    push_random_keys(33, SCALE_NORMAL, VALUES_FULL);
+    key_pattern[first + 32] = 4'b1001;
+    start_cycle = cycle;
+    first_cycle = -1;
+
+    // Wait for the unit to take the wrong beat
+    while (read_framing_count == framing_seen) begin
+      @(negedge clk);
+      if (first_cycle < 0 && (key_position > first || read_beat > 0))
+        first_cycle = cycle;
+      if (cycle - start_cycle > 1000) begin
+        report_state();
+        abort_run("beat 0 of key block 2 not taken within 1000 cycles");
+      end
+    end
+    taken_cycle = cycle;
+    $display("progress: 129 cache-read beats taken in cycles %0d to %0d, the last with its last flag on beat 0",
+             first_cycle, taken_cycle);
+
+    // Capture the status at the first ring edge after the bound
+    // The core byte may take 4 cycles and the ring's copy 13 ring cycles more, so
+    // the update is sampled at the 13th ring edge and captures at the 14th.
+    repeat (4) @(posedge clk);
+    repeat (12) @(posedge ring_clk);
+    ring_read_status(8'h20, "at the bound after the wrong last");
+
+    // Read it again with the beat still waiting
+    wait_cycles(1000);
+    ring_check_status(8'h20, "1000 cycles later");
+    if (key_position != first + 32 || read_beat != 1)
+      fail($sformatf("cache-read stream moved on to key %0d beat %0d while both key-memory slots are full",
+                     key_position - first, read_beat));
+
+    // Drop the waiting beat with a core reset, which also clears the bit
+    restart_core();
+    ring_check_status(8'h00, "after the core reset");
   endtask
 
   task automatic test_early_queries;
@@ -2080,6 +2137,8 @@ module agu_tb;
       restart_core();
       test_framing();
     end
+    else if (test_name == "read_framing")
+      test_read_framing();
     else if (test_name == "early_queries")
       test_early_queries();
     else if (test_name == "config")
