@@ -75,7 +75,6 @@
       "+test=both_resets +seed=5 +power=both +verilator+rand+reset+2",
       "+test=backpressure +seed=6",
       "+test=arith",
-      "+test=read_framing +seed=10",
       "+test=reset_sweep +seed=7 +power=both +verilator+rand+reset+2",
       "+test=early_queries",
       "+test=config +seed=8",

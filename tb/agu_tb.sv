@@ -2136,6 +2136,8 @@ module agu_tb;
       test_arith();
       restart_core();
       test_framing();
+      restart_core();
+      test_read_framing();
     end
     else if (test_name == "read_framing")
       test_read_framing();
