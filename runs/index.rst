@@ -289,7 +289,7 @@ stage was not reached.
      - -
    * - `read_framing_01 <read_framing_01/record.rst>`_
      - agu
-     - RTL and bench: status bit 5 taken at the cache-read transfer; new bench run test=read_framing fails on the previous cache_rd (status 0x00 for 0x20) and passes on 2d8c21f
+     - RTL and bench: status bit 5 taken at the cache-read transfer; the read framing test, inside bench run test=arith, fails on the previous cache_rd (status 0x00 for 0x20) and passes on 698d7a5
      - -
      - -
      - -
