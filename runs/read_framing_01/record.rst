@@ -27,13 +27,13 @@ quantization and bit 3 at the score, as the interface states them.
 Test
 ----
 
-The read framing test (``+test=read_framing`` alone, and inside the bench
-run ``test=arith`` after the older framing test and a core reset) sends key
-blocks 0 and 1 at one beat a cycle with ``key_blocks`` = 3 and no query, then beat 0 of key block 2
-with ``cache_rd_last`` = 1. The unit takes that beat and holds the stream.
-The status is read through the ring at the bound (4 ``clk`` cycles and 13
-``ring_clk`` cycles after the transfer) and again 1,000 cycles later, and
-must read 0x20 both times. A core reset then clears it.
+The read framing test (``+test=read_framing`` alone, and inside the bench run
+``test=arith`` after the older framing test and a core reset) sends key blocks
+0 and 1 at one beat a cycle with ``key_blocks`` = 3 and no query, then beat 0
+of key block 2 with ``cache_rd_last`` = 1. The unit takes that beat and holds
+the stream. The status is read through the ring at the bound (4 ``clk`` cycles
+and 13 ``ring_clk`` cycles after the transfer) and again 1,000 cycles later,
+and must read 0x20 both times. A core reset then clears it.
 
 Run alone on the previous ``cache_rd`` (Verilator, the bench's own build,
 seed 10)::
