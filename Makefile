@@ -507,7 +507,7 @@ TOP_SCAN_ENV := SCAN_CHAINS="clk:15 ring_clk:1" SCAN_PORT_OFFSET=48 SCAN_REPORT=
 TOP_SHIFT_SDC := constraints/agu_shift.sdc
 TOP_BACK_FILES := flow/top_common.tcl flow/reports.tcl $(TOP_SDC_FILES) $(TILE_LIBS) $(PLATFORM_TCL)
 
-.PHONY: top-scan top-cts top-grt top-route top-fill top-final top-reports top-gds top-final-image
+.PHONY: top-scan top-cts top-grt top-route top-vt top-fill top-final top-reports top-gds top-final-image
 top-scan: $(TOP_DIR)/4_2_scan.odb
 
 $(TOP_STAMPS)/stitch: $(TOP_DIR)/4_place.odb FORCE
@@ -634,11 +634,30 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_STAMPS)/eco | $(KIT_LIBS)
 	done; \
 	cp $$db $@
 
+# Threshold-voltage swap after the last route
+# The repair stage's last route has no repair after it. This stage swaps
+# cells of the paths under TOP_VT_TARGET_PS of setup at SS to their SLVT
+# twins, which share the footprint and pins, so no wire changes.
+TOP_VT_TARGET_PS ?= 5.0
+top-vt: $(TOP_DIR)/5_2_vt.odb
+
+$(TOP_STAMPS)/vt: $(TOP_DIR)/5_2_eco.odb FORCE
+	$(call restamp,$@,$< flow/top_vt_swap.tcl $(TOP_BACK_FILES),$(TOP_SDC) $(PLATFORM_DIR) target=$(TOP_VT_TARGET_PS))
+
+$(TOP_DIR)/5_2_vt.odb: $(TOP_STAMPS)/vt | $(KIT_LIBS)
+	@echo "make: threshold-voltage swap of $(TOP)"
+	$(TOP_ENV) DB_IN=$(TOP_DIR)/5_2_eco.odb DB_OUT=$@ VT_STEP=extract \
+	  $(TIMER) $(OPENROAD_RUN) flow/top_vt_swap.tcl > $(TOP_DIR)/5_2_vt_extract.log 2>&1 || { tail -n 5 $(TOP_DIR)/5_2_vt_extract.log; exit 1; }
+	$(TOP_ENV) $(TOP_MACRO_ENV) DB_IN=$(TOP_DIR)/5_2_eco.odb DB_OUT=$@ VT_STEP=swap SDC=$(TOP_SDC) VT_SETUP_TARGET_PS=$(TOP_VT_TARGET_PS) \
+	  $(TIMER) $(OPENROAD_RUN) flow/top_vt_swap.tcl > $(TOP_DIR)/5_2_vt.log 2>&1 || { tail -n 5 $(TOP_DIR)/5_2_vt.log; exit 1; }
+	grep -E '^(slack|vt: )' $(TOP_DIR)/5_2_vt.log
+	test -f $@
+
 # Row fill
 # TOP_ECO=0 fills the routed database as it stands, without the routed
-# repair stage.
+# repair stage and the swap.
 TOP_ECO ?= 1
-TOP_FILL_IN := $(if $(filter 0,$(TOP_ECO)),$(TOP_DIR)/5_2_route.odb,$(TOP_DIR)/5_2_eco.odb)
+TOP_FILL_IN := $(if $(filter 0,$(TOP_ECO)),$(TOP_DIR)/5_2_route.odb,$(TOP_DIR)/5_2_vt.odb)
 top-fill: $(TOP_DIR)/5_3_fill.odb
 
 $(TOP_STAMPS)/fill: $(TOP_FILL_IN) FORCE
