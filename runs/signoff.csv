@@ -16,7 +16,7 @@ agu,power_mw,186.077
 agu,setup_slack_ns,0.008299
 agu,synth_cells,51199
 agu,timed_endpoints,83451
-agu,wire_length_um,764448
+agu,wire_length_um,743022
 agu_tile,bench_cycles,81923
 agu_tile,bench_keyrate_scores_per_kcycle,8000
 agu_tile,bench_scores_per_kcycle,8000
