@@ -1,5 +1,10 @@
-Ibanda-AGU release 1.0
-======================
+Ibanda-AGU release notes
+========================
+
+RELEASE_1_1_PLACEHOLDER
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Ibanda-AGU, the Hadamard-rotated INT4
 attention-score unit, to chip integration. It is the commit that adds these
@@ -7,7 +12,7 @@ notes; its figures come from one ``make signoff`` on a fresh clone, run
 signoff_01 (see Sign-off).
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 - RTL of every unit, one module per file, with the ten SRAMs, clock gates
   and synchronizers behind wrappers, frozen from commit 42e6261, and the
@@ -24,7 +29,7 @@ What is delivered
   ``doc/``, and the run records in ``runs/``.
 
 How it was signed off
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 One ``make signoff`` on a fresh clone of the repository with an empty build
 folder (run signoff_01; the first stages at commit 9834940, the routed
@@ -55,7 +60,7 @@ signed each off with the ``signoff`` command and ran every own script.
 Sign-off's list of pending misses is empty.
 
 Open items
-----------
+~~~~~~~~~~
 
 No sign-off item of either level is open. These stand for chip
 integration and for the next release:
@@ -75,7 +80,7 @@ integration and for the next release:
   the planned 19,000.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAMs have typical-only timing views, which both levels use at every
   corner with 10% derating either way; every figure on a path through an
@@ -98,7 +103,7 @@ Known limitations
 - Power is from a zero-delay workload run, without glitch power.
 
 Found after the release
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - A second clean ``make signoff`` of the release commit (run signoff_02)
   did not repeat the released top: the tile came out byte for byte the

@@ -151,7 +151,7 @@ Other targets:
 | `make tile-check` | floorplan and scan check of the placed tile |
 | `make tile-final tile-gds tile-handoff` | the tile's scan chains, clock tree, routing, fill, final database, GDS and hand-off views |
 | `make top-place` | top synthesis, floorplan, power grid and placement, on the routed tile's views |
-| `make top-final top-gds top-handoff` | the top's scan chains, clock trees, routing, routed repair, fill, final database, GDS and hand-off views (`TOP_ECO_ROUNDS` sets the most rounds of the repair stage, two by default, the second only if the routed top still misses timing, slew or clock slew; `TOP_ECO_ROUTE=incremental` routes only the changed nets, with the whole block as the fallback, where the default routes the whole block from its global routes; `TOP_ECO=0` fills the routed database without it; `ECO_SRAM_HOLD_PS`, unset by default, buffers each SRAM input under that much hold after repair) |
+| `make top-final top-gds top-handoff` | the top's scan chains, clock trees, routing, routed repair, fill, final database, GDS and hand-off views (`TOP_ECO_ROUNDS` sets the most rounds of the repair stage, two by default, the second only if the routed top still misses timing, slew or clock slew; `TOP_ECO_ROUTE=incremental` routes only the changed nets, with the whole block as the fallback, where the default routes the whole block from its global routes; `TOP_ECO=0` fills the routed database without it and without the swap; `ECO_SRAM_HOLD_PS`, unset by default, buffers each SRAM input under that much hold after repair; `make top-vt` swaps cells of the paths left under 5 ps of setup or 2 ps of hold after the last route to another threshold voltage of the same footprint, `TOP_VT_TARGET_PS` setting the setup target) |
 | `make signoff` | builds both levels, runs `signoff` on each and every own check (the tile's sign-off beside the top's build, the layout checks beside the top's sign-off), and prints a summary |
 | `make flat-timing top-skew` | flat timing and clock skew across the levels, from the sign-off runs' netlists and parasitics |
 | `make top-scan-sim top-check-channels top-slvt top-check-m7` | the top's scan shift, channel and utilization, SLVT and reserved-track checks |
