@@ -1,7 +1,12 @@
 Ibanda-AGU release notes
 ========================
 
-RELEASE_1_1_PLACEHOLDER
+No release has followed 1.0. Since then the cache-read framing error (status
+bit 5) is set within 4 cycles of the transfer that breaks the rule, the
+interface gives the rules listed in its own text, and the top's flow leaves
+out the mirroring step and swaps threshold voltages after its last route.
+The build of run signoff_07 carries these changes and is not signed off
+(see the README).
 
 Release 1.0
 -----------

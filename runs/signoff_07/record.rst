@@ -90,4 +90,39 @@ swap, and the timer then reported setup -1224.2 ps; a full slack query after
 each swap gives the figures above, and report_checks on the swapped path
 agreed (+13.3 ps on ``merged[127]``).
 
-RESUMED_PLACEHOLDER
+Resumed build at ad5bdab
+------------------------
+
+A copy of the clean build, in a fresh clone moved to ad5bdab, ran ``make
+signoff`` again from 22:03. Make redid the swap (``vt_swap.txt``), fill,
+final database, reports, GDS and views of the top; the tile's views and
+reports were rewritten from their unchanged databases, since those rules
+follow file dates. The flow's final report read setup +9.4 ps at SS. Every
+step passed but the top's sign-off (``make_signoff_resumed.txt``): tile
+SIGNOFF PASS; top 29 checks passed and the record failed on the wire
+length alone (``signoff_top_resumed.txt``)::
+
+    fail wire_length_um: 7.4302e+05, recorded as 7.6445e+05 (within 1.53e+04)
+
+The top's own figures: setup +9.4 ps at SS, hold +2.1 ps at FF, power
+185.8 mW; every slack, clock, electrical, IR, DRC, LVS and routing item
+passed. Flat timing and the skew script passed (spread 76.0 ps at SS). The
+top is a new layout without the mirroring step, with 2.8% less wire than
+signoff_01's recorded figure, so ``signoff run --only routing --record`` on
+this build wrote the new wire length into ``runs/signoff.csv`` (commit
+59195b7). A ``--release`` run of the top on this build was started after
+that and had not ended when this record was written, so no SIGNOFF PASS of
+the top with the new record exists.
+
+The hand-off manifest of this build is ``manifest.sha256`` (its SHA-256:
+86b53fcca2b9e8548530f62ef8c230a279cf240dab9ac81b26ce7d58b1c6480e).
+
+Left unchecked
+--------------
+
+- No fresh clone of ad5bdab or later has been built: the resumed build
+  reuses the clean build of 698d7a5 up to the repair stage, and detailed
+  routing has never been repeated from two clones.
+- Hold at FF is +2.1 ps, the swap's own target; the margins are small.
+- The DRC deck's markers file was not examined.
+

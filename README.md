@@ -18,23 +18,17 @@ with the clock, hold and repair buffers apart (drawn by
 `flow/floorplan_image.py`, `make top-floorplan-image`). The tile's own
 floorplan is in `runs/tile_route_01/agu_tile_floorplan.png`.*
 
-**Status.** Release 1.0 (commit 57f1488) hands off the build of run
-signoff_01, and no commit rebuilds its views: the same commit built again
-from a clean checkout (signoff_02) failed the top's sign-off. Of seven clean
-`make signoff` runs, one, signoff_06 (commit 0829c37), gave SIGNOFF PASS at
-both levels with every own script passing. A later clean build of commit
-6a6ed40, whose flow is 0829c37's, gave the tile's figures exactly and a
-different top, whose flow final report read setup -3.9 ps at SS from
-`cache_rd_data[7]` to `u_cache_rd/border_data[7]`; its build is not kept
-in this repository and its sign-off verdict is not known. The top's layout
-changed with each clean run because of the mirroring step, which the head
-leaves out: two fresh clones then built the same top, stage by stage,
-through global routing (run repeat_01). Border registers under their pins,
-a lower placement density, wider pin spacing and larger global-route
-margins were tried to global routing (run top_route_04) and are options,
-off by default, since none has yet been routed. No clean `make signoff` of
-the head has run, so the figures below come from signoff_06 (commit
-0829c37) and the earlier runs named in each row.
+**Status.** Not signed off at the head. Release 1.0 (commit 57f1488)
+hands off the build of run signoff_01. Run signoff_07, a clean `make signoff`
+of commit 698d7a5 (the cache-read framing fix of read_framing_01), passed
+the tile and missed the top by 0.23 ps of setup at SS and 0.60 ps of hold at
+FF after the repair stage's last route. Commit ad5bdab adds a
+threshold-voltage swap after that route; the same build carried on from
+there passed every own script and every top check but the record (wire
+length 2.8% under the figure recorded from signoff_01, recorded again in
+59195b7). No top sign-off with the new record, and no clean build of the
+head, has ended; `signoff/pending` lists this. The table's figures come from
+the runs named in each row; run signoff_07's are in its record.
 
 ## Targets and results
 
