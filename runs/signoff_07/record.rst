@@ -110,9 +110,9 @@ passed. Flat timing and the skew script passed (spread 76.0 ps at SS). The
 top is a new layout without the mirroring step, with 2.8% less wire than
 signoff_01's recorded figure, so ``signoff run --only routing --record`` on
 this build wrote the new wire length into ``runs/signoff.csv`` (commit
-59195b7). A ``--release`` run of the top on this build was started after
-that and had not ended when this record was written, so no SIGNOFF PASS of
-the top with the new record exists.
+59195b7). ``signoff run signoff/agu.toml --release`` on this build at
+09ecd66 then gave SIGNOFF PASS, 30 checks, record 20 of 20
+(``release_top.txt``).
 
 The hand-off manifest of this build is ``manifest.sha256`` (its SHA-256:
 86b53fcca2b9e8548530f62ef8c230a279cf240dab9ac81b26ce7d58b1c6480e).

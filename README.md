@@ -26,8 +26,9 @@ FF after the repair stage's last route. Commit ad5bdab adds a
 threshold-voltage swap after that route; the same build carried on from
 there passed every own script and every top check but the record (wire
 length 2.8% under the figure recorded from signoff_01, recorded again in
-59195b7). No top sign-off with the new record, and no clean build of the
-head, has ended; `signoff/pending` lists this. The table's figures come from
+59195b7); `signoff run --release` on that build then gave SIGNOFF PASS at
+both levels. No clean build of the head has run; `signoff/pending` lists
+this. The table's figures come from
 the runs named in each row; run signoff_07's are in its record.
 
 ## Targets and results
