@@ -613,8 +613,10 @@ Back-pressure
        arrives, while the rotation path is busy, while a key waits for the
        cache-write stream, while a query waits for ``qbuf_write``, and while a
        query of block ``p+2`` waits for the buffer of block ``p``. The
-       rotation path holds up to five vectors, the waiting one included, so
-       ``proj_ready`` falls once they have been taken.
+       rotation path holds up to five vectors, the waiting one included, and
+       its input register one beat more, 21 beats in all, so ``proj_ready``
+       falls once they have been taken. A key's beats count until they have
+       left on the cache-write stream.
    * - cache-write
      - With ``cache_wr_ready`` at 0 the key stays on the port. The rotation
        path stops behind it, and then ``proj_ready`` falls.
