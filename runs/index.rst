@@ -296,6 +296,15 @@ stage was not reached.
      - -
      - -
      - -
+   * - `signoff_07 <signoff_07/record.rst>`_
+     - both
+     - clean make signoff of 698d7a5: tile SIGNOFF PASS (28 checks) and --release PASS; top built with two repair rounds, sign-off failed setup by 0.23 ps at SS and hold by 0.60 ps at FF after the last route (30.8 ps lost); the same build resumed at ad5bdab with the threshold-voltage swap (8 cells): every own script passed, record failed on wire length only, recorded again, then --release SIGNOFF PASS (30 checks)
+     - tile +14.7; top -0.2 (clean), +9.4 (resumed)
+     - 0
+     - tile +10.5; top -0.6 (clean), +2.1 (resumed, FF)
+     - 0 (router violations)
+     - 0 (sign-off's drc check, resumed)
+     - top 743,020 um of wire; tile 4,759.8 um2
 
 Clean runs
 ----------
@@ -339,6 +348,14 @@ folder.
      - 0829c37
      - SIGNOFF PASS
      - SIGNOFF PASS, 30 checks; every own script passed
+   * - signoff_07
+     - 698d7a5, ad5bdab from the threshold-voltage swap on
+     - SIGNOFF PASS, the figures of signoff_06; ``--release``
+       PASS
+     - SIGNOFF FAIL: setup -0.23 ps at SS, hold -0.60 ps at FF; resumed at
+       ad5bdab with the swap, every check but the record (wire length);
+       SIGNOFF PASS after ``signoff run --only routing --record``, then
+       ``--release``
    * - (not kept)
      - 6a6ed40, the flow of 0829c37
      - the figures of signoff_06 (setup +14.7 ps, hold +10.5 ps)
@@ -362,8 +379,9 @@ Known weaknesses
   ``u_cache_rd/border_data[68]``. ``TOP_ECO_ESTIMATE=hold`` gives the
   estimates before hold repair only, but no route or clean run has tried
   it.
-- The repair stage's last whole-block route has no repair after it: it
-  took 11.2 ps of setup in signoff_06, 17.5 ps in signoff_05 and 53 ps in
+- The repair stage's last whole-block route has no timing repair after it,
+  only the threshold-voltage swap of ad5bdab, which changes no wire: it took
+  30.8 ps of setup in signoff_07, 11.2 ps in signoff_06, 17.5 ps in signoff_05 and 53 ps in
   signoff_04 (a cache-read net laid again from M6 onto M2 to M5 after a pin
   swap), and in signoff_02 a neighbouring net's new global route coupled
   12.3 fF onto a cache-read input (top_eco_04).
