@@ -8,10 +8,10 @@ notes tell you what you receive, how to place, power and time the block, and
 how to bring it up. The ports and their behaviour are given in the Ibanda-AGU
 interface document.
 
-Release 1.0 of the block is signed off at both levels. The views described
-here come from run signoff_01, one ``make signoff`` on a fresh clone (its
-routed repair and later stages at commit 1092112), and every figure below is
-from that run unless the text says otherwise. The items under Open items
+Release 1.1 of the block is signed off at both levels. The views described
+here come from run signoff_08, one ``make signoff`` on a fresh clone of
+commit 3ed3d44, and every figure below is from that run unless the text
+says otherwise. The items under Open items
 need your side.
 
 
@@ -166,7 +166,7 @@ their length, or add that drop to your own analysis.
      - Value
      - Limit
    * - power on the workload, TT, whole block
-     - 186.1 mW (an estimate, see below)
+     - 185.8 mW (an estimate, see below)
      -
    * - power of one tile on the same workload
      - 11.70 mW
@@ -175,7 +175,7 @@ their length, or add that drop to your own analysis.
      - 12.1 mV (1.73%) / 11.6 mV (1.66%)
      - 2%
    * - static drop inside a tile
-     - 1.57 mV (0.22%)
+     - 1.58 mV (0.23%)
      - 1%
 
 The drop analysis charges each single-port SRAM 4 mW and each two-port SRAM
@@ -198,8 +198,8 @@ The block builds its own clock trees from the ``clk`` and ``ring_clk`` pins.
 The table gives the insertion delay from each pin to the registers, taken at
 each register clock pin as the mean of its early and late arrival. The top's
 own registers set the port budgets below. For the tiles the table gives the
-range of the eight tiles' means, and each tile's registers lie within 17.4 ps
-of each other. The figures are those of run signoff_01, from the project's
+range of the eight tiles' means, and each tile's registers lie within 17.2 ps
+of each other. The figures are those of run signoff_08, from the project's
 skew script, which times both levels flat with each level's own
 parasitics.
 
@@ -215,60 +215,60 @@ parasitics.
      - Spread (ps)
    * - ``clk``, top
      - SS
-     - 498.6
-     - 474.8
-     - 544.3
-     - 69.5
+     - 509.7
+     - 484.7
+     - 560.7
+     - 76.0
    * - ``clk``, top
      - TT
-     - 373.0
-     - 356.1
-     - 419.6
-     - 63.5
+     - 381.1
+     - 361.1
+     - 434.0
+     - 72.9
    * - ``clk``, top
      - FF
-     - 300.7
-     - 287.5
-     - 347.7
-     - 60.1
+     - 307.2
+     - 290.0
+     - 360.6
+     - 70.6
    * - ``clk``, tiles
      - SS
-     - 494.3 to 518.8
-     - 487.9
-     - 529.1
-     - 41.2
+     - 496.3 to 521.2
+     - 489.3
+     - 531.0
+     - 41.7
    * - ``clk``, tiles
      - TT
-     - 367.0 to 391.2
-     - 361.8
-     - 402.4
-     - 40.6
+     - 365.1 to 392.4
+     - 359.7
+     - 403.3
+     - 43.6
    * - ``clk``, tiles
      - FF
-     - 291.0 to 318.2
-     - 285.9
-     - 330.5
-     - 44.6
+     - 289.5 to 320.4
+     - 284.3
+     - 332.4
+     - 48.1
    * - ``ring_clk``
      - SS
-     - 196.1
-     - 152.9
-     - 277.5
-     - 124.6
+     - 205.7
+     - 158.0
+     - 239.5
+     - 81.4
    * - ``ring_clk``
      - TT
-     - 149.4
-     - 116.2
-     - 217.3
-     - 101.1
+     - 157.2
+     - 119.9
+     - 183.3
+     - 63.4
    * - ``ring_clk``
      - FF
-     - 122.5
-     - 95.1
-     - 183.1
-     - 88.0
+     - 129.3
+     - 98.0
+     - 151.3
+     - 53.3
 
-The worst slew at a register clock pin is 44.1 ps at TT. The ``clk`` pin expects a
+The worst slew at a register clock pin is 43.3 ps at TT. The ``clk`` pin expects a
 driver at least as strong as a ``BUFx8_ASAP7_75t_R``, and so does
 ``ring_clk``.
 
@@ -281,7 +281,7 @@ input it is the time that your side may take from its clock edge to the
 port, and for an output the time that your side needs from the port to its
 capturing register, setup included. Both count from the clock edge as it
 arrives, on average, at the block's own registers, which is the mean
-insertion delay above (498.6 ps at SS). A chip clock that reaches your
+insertion delay above (509.7 ps at SS). A chip clock that reaches your
 registers at the ports much earlier or later than that moves every budget by
 the difference. If you time the interface with the Liberty view, which holds
 the insertion delay in its arcs, your clock at the ``clk`` pin is all that
@@ -445,13 +445,12 @@ Open items
 ----------
 
 No sign-off item of either level is open on the delivered build (run
-signoff_01). The block's margins at the top are small (setup +8.3 ps at SS,
-hold +5.4 ps at FF on a query SRAM's write data, worst slew 318.2 ps
-against 320 ps at SS), so a view from a later build is a new delivery: a
-second build of the same commit (run signoff_02) gave a different top that
-failed setup by 33.3 ps on one cache-read input and slew by 1.3 ps on one
-pin. Take only the delivered views, whose checksums the hand-off manifest
-lists. The items below need your side.
+signoff_08). The block's margins at the top are small: setup +9.4 ps at SS,
+hold +2.1 ps at FF, and the port registers of ``clk`` within 47.0 ps of
+their mean at SS against the specification's 47.15 ps. A
+view from a later build is therefore a new delivery; take only the
+delivered views, whose checksums the hand-off manifest lists. The items
+below need your side.
 
 .. list-table::
    :header-rows: 1
@@ -485,5 +484,6 @@ at some inputs up to 18 ps more hold slack (run record handoff_01, on an
 earlier build). Flat timing of both levels is therefore the reference for
 every path across a tile's edge, and the top's own Liberty view carries the
 same error on its scan paths, which run through the tiles. In run
-signoff_01 flat timing met every path into and out of the tiles in both
-modes at SS, TT and FF (the worst: +6.4 ps hold into the tiles at FF and +47.4 ps setup out of them at SS).
+signoff_08 flat timing met every path into and out of the tiles in both
+modes at SS, TT and FF (the worst: +2.5 ps hold into the tiles at FF and
++48.5 ps setup out of them at SS).

@@ -1,12 +1,88 @@
 Ibanda-AGU release notes
 ========================
 
-No release has followed 1.0. Since then the cache-read framing error (status
-bit 5) is set within 4 cycles of the transfer that breaks the rule, the
-interface gives the rules listed in its own text, and the top's flow leaves
-out the mirroring step and swaps threshold voltages after its last route.
-The build of run signoff_07 carries these changes and is not signed off
-(see the README).
+Release 1.1
+-----------
+
+Release 1.1 replaces release 1.0's hand-off. It is the commit that adds
+this section. Its build is one ``make signoff`` on a fresh clone of commit
+3ed3d44, run signoff_08; the commits from there to this one change
+documents and run records only.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: ``cache_rd`` checks ``cache_rd_last`` in the cycle after each
+  transfer, so status bit 5 is set within 4 cycles of the transfer that
+  breaks the framing rule, also while that beat waits in the input register
+  for a key-memory slot (run read_framing_01). The testbench's read framing
+  test, inside the bench run ``test=arith``, covers it, and every other
+  bench run passes as before.
+- Interface document: the cycles of a query and of a query block, the
+  120-cycle key-block window counted only in cycles with ``cache_rd_ready``
+  high, beat 0 of a held key block taken into the input register, the rule
+  for when a configuration applies to a query block, both clocks running at
+  all times with the range of the ``ring_clk`` period, the latency of each
+  status bit, the fresh copy of the configuration after a core reset, and
+  the projection stream's depth (five vectors and one beat, 21 beats) behind
+  a key that waits on the cache-write stream.
+- Flow: the top's placement and tree stages leave out the mirroring step,
+  so that the top builds the same layout from every checkout through global
+  routing (run repeat_01). The routed repair stage reads the constraints
+  again once the parasitics are in, holds the port registers near the
+  registers' mean clock arrival, keeps commutative pins and buffers in
+  setup repair, repeats the far loads of the drivers it strengthens, gives
+  the nets that its own edits change a placement estimate, and runs a
+  second round only for a miss left by the first. A threshold-voltage swap
+  after its last route (``make top-vt``) closes the last few picoseconds
+  without changing a wire.
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` on a fresh clone of commit 3ed3d44 with an empty build
+folder (run signoff_08) built both levels to GDS and their hand-off views,
+signed each off with the ``signoff`` command and ran every own script.
+
+- ``agu_tile``: SIGNOFF PASS, 28 checks; setup +14.7 ps at SS, hold
+  +10.5 ps at FF, IR drop 0.23%, 56.7% utilization. ``signoff run
+  signoff/agu_tile.toml --release`` on the same build: SIGNOFF PASS.
+- ``agu``: SIGNOFF PASS, 30 checks, the record compared (20 of 20).
+  Setup +9.4 ps at SS, hold +2.1 ps at FF, no pin over a slew limit (worst
+  280.6 ps against 320 ps at SS), clock slew 43.3 ps at TT, port registers
+  of ``clk`` within 47.0 ps (SS), 42.5 ps (TT) and 44.0 ps (FF) of their
+  mean against 47.15 ps, IR drop 1.73%, DRC and LVS clean, power 185.8 mW
+  on the workload. ``signoff run signoff/agu.toml --release`` on the same
+  build: SIGNOFF PASS.
+- Own scripts, all passing: scan shift through every chain of both final
+  netlists, the four-state reset check, SLVT share (tile 0.30%, top
+  0.29%), channels (8.022 um) and utilization, the reserved M7 tracks, the
+  abstracts against the GDS, flat timing across both levels (register
+  paths +9.4 ps setup at SS and +2.1 ps hold at FF; into the tiles +2.5 ps
+  hold at FF) and the clock skew across the levels (spread 76.0 ps at SS
+  and 76.3 ps at FF, tiles within 17.7 ps of the top's mean).
+
+Sign-off's list of pending misses is empty.
+
+Open items
+~~~~~~~~~~
+
+No sign-off item of either level is open. These stand for chip
+integration and for the next release:
+
+- The top's margins are small: setup +9.4 ps at SS, hold +2.1 ps at FF
+  (the swap's own target), and the port register spread 47.0 ps at SS
+  against 47.15 ps. The repair stage's last whole-block route took 30.8 ps
+  of setup, and the threshold-voltage swap won it back on 8 cells. Any
+  change to the top needs a full sign-off.
+- The routed repair stage routes the whole block again in each round
+  (about 38 minutes at 14 threads), since its incremental route stops on a
+  pin without access point (DRT-1231).
+- The top carries about 11,300 hold buffers (the count of the floorplan
+  picture's script) and 51,077 synthesized cells (sign-off's size check)
+  against the planned 19,000.
+
+The known limitations listed under release 1.0 still apply.
 
 Release 1.0
 -----------

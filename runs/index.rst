@@ -305,6 +305,15 @@ stage was not reached.
      - 0 (router violations)
      - 0 (sign-off's drc check, resumed)
      - top 743,020 um of wire; tile 4,759.8 um2
+   * - `signoff_08 <signoff_08/record.rst>`_
+     - both
+     - clean make signoff of 3ed3d44 (the threshold-voltage swap after the last route): tile SIGNOFF PASS (28 checks); top built with two repair rounds, the last route leaving -0.2 ps setup and -0.6 ps hold, the swap (8 cells) +9.4/+2.1 ps; top SIGNOFF PASS (30 checks, record 20 of 20); every own script passed; --release PASS at both levels; final DEF and netlist byte for byte signoff_07's resumed build; 4 h 27 min; release 1.1
+     - tile +14.7; top +9.4
+     - 0
+     - tile +10.5; top +2.1 (FF)
+     - 0 (router violations)
+     - 0 (sign-off's drc check)
+     - top 10,828 um2 of cells, 743,022 um of wire; tile 4,759.8 um2
 
 Clean runs
 ----------
@@ -356,6 +365,11 @@ folder.
        ad5bdab with the swap, every check but the record (wire length);
        SIGNOFF PASS after ``signoff run --only routing --record``, then
        ``--release``
+   * - signoff_08
+     - 3ed3d44 (release 1.1)
+     - SIGNOFF PASS; ``--release`` PASS
+     - SIGNOFF PASS, 30 checks; every own script passed; ``--release``
+       PASS
    * - (not kept)
      - 6a6ed40, the flow of 0829c37
      - the figures of signoff_06 (setup +14.7 ps, hold +10.5 ps)
@@ -365,7 +379,9 @@ folder.
        repository
 
 Until commit 3d8f2bc the top's mirroring step made each clean run a new
-layout of the top (top_place_03), so the runs above are separate draws.
+layout of the top (top_place_03), so the runs before signoff_07 are
+separate draws. signoff_08's final DEF and netlist are byte for byte those
+of signoff_07's resumed build.
 
 Known weaknesses
 ----------------
@@ -381,7 +397,7 @@ Known weaknesses
   it.
 - The repair stage's last whole-block route has no timing repair after it,
   only the threshold-voltage swap of ad5bdab, which changes no wire: it took
-  30.8 ps of setup in signoff_07, 11.2 ps in signoff_06, 17.5 ps in signoff_05 and 53 ps in
+  30.8 ps of setup in signoff_07 and signoff_08, 11.2 ps in signoff_06, 17.5 ps in signoff_05 and 53 ps in
   signoff_04 (a cache-read net laid again from M6 onto M2 to M5 after a pin
   swap), and in signoff_02 a neighbouring net's new global route coupled
   12.3 fF onto a cache-read input (top_eco_04).
@@ -410,9 +426,14 @@ Known weaknesses
 - Three mutants survive, each with its reason (mutants_02).
 - The rules that write the hand-off views and the final reports follow file
   dates, so after a fresh checkout they run again, with the same result.
-- One clean ``make signoff`` takes about five hours (signoff_06: tile build
-  38 minutes, top build 3 h 34 min with two repair rounds, the top's
-  sign-off 36 minutes at 12 cores).
+- One clean ``make signoff`` takes four and a half to five hours
+  (signoff_08: 4 h 27 min, tile build 44 minutes, top build 2 h 55 min
+  with two repair rounds, the top's sign-off 38 minutes at 12 cores).
+- Release 1.1's top (signoff_08) meets hold at FF by +2.1 ps, the swap's
+  own target, and the port registers of ``clk`` within 47.0 ps of their
+  mean at SS against 47.15 ps. The repair stage read that spread as
+  52.7 ps before its second round, above sign-off's figure, so its round
+  check is not a close guide to sign-off's.
 - The stages that run the pin access step (both levels' global-route and
   detailed-route stages) write databases that differ from build to build
   in the numbering of their access points, with the same DEF and guides

@@ -48,8 +48,8 @@ against 60 ps; port registers of ``clk`` within 47.0 ps (SS), 42.5 ps
 (TT) and 44.0 ps (FF) of their mean against 47.15 ps; IR drop 1.73% on
 VSS and 1.66% on VDD; power 185.8 mW on the workload; wire 743,022 um;
 DRC, LVS and routing clean. ``signoff run signoff/agu.toml --release
---out build/signoff/agu_release -j 12`` on the same build: see
-``release_top.txt``.
+--out build/signoff/agu_release -j 12`` on the same build gave SIGNOFF
+PASS, 30 checks, record 20 of 20, 2,030 s (``release_top.txt``).
 
 Own scripts
 -----------

@@ -9,27 +9,22 @@ by 16 keys, split over eight hardened tiles (`agu_tile`), produces one 64 x 16
 block of BF16 scores every 128 cycles. It is built in ASAP7 for 1.06 GHz
 (0.943 ns) at the slow corner, with its own Yosys and OpenROAD flow.
 
-![Top floorplan](runs/signoff_06/agu_floorplan.png)
+![Top floorplan](runs/signoff_08/agu_floorplan.png)
 
-*The top level `agu` of run signoff_06, the clean `make signoff` build:
+*The top level `agu` of run signoff_08, the build of release 1.1:
 eight tiles in two columns with their pins on the inner edge, the ten
 SRAMs, the 8 um channels, and the centre column's cells coloured by unit,
 with the clock, hold and repair buffers apart (drawn by
 `flow/floorplan_image.py`, `make top-floorplan-image`). The tile's own
 floorplan is in `runs/tile_route_01/agu_tile_floorplan.png`.*
 
-**Status.** Not signed off at the head. Release 1.0 (commit 57f1488)
-hands off the build of run signoff_01. Run signoff_07, a clean `make signoff`
-of commit 698d7a5 (the cache-read framing fix of read_framing_01), passed
-the tile and missed the top by 0.23 ps of setup at SS and 0.60 ps of hold at
-FF after the repair stage's last route. Commit ad5bdab adds a
-threshold-voltage swap after that route; the same build carried on from
-there passed every own script and every top check but the record (wire
-length 2.8% under the figure recorded from signoff_01, recorded again in
-59195b7); `signoff run --release` on that build then gave SIGNOFF PASS at
-both levels. No clean build of the head has run; `signoff/pending` lists
-this. The table's figures come from
-the runs named in each row; run signoff_07's are in its record.
+**Status.** Signed off at both levels. Run signoff_08, one clean
+`make signoff` of commit 3ed3d44, gave SIGNOFF PASS at both levels with
+every own script passing, and `signoff run --release` on the same build
+passed at both levels. Release 1.1 hands off that build (see the release
+notes). The table's figures come from the runs named in each row; the
+margins are small (top hold +2.1 ps at FF, port register spread 47.0 ps
+against 47.15 ps at SS).
 
 ## Targets and results
 
@@ -37,27 +32,27 @@ SS is 0.63 V and 100 C, with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.943 ns | tile +14.7 ps, top +19.6 ps | signoff_06 |
-| Hold at FF | >= 0 | tile +10.5 ps, top +4.4 ps | signoff_06 |
-| Worst flat slack across the levels | >= 0 | setup +17.3 ps at SS, hold +4.4 ps at FF | signoff_06 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, tile 28 checks, top 30 checks | signoff_06 |
+| Core clock at SS, setup | 0.943 ns | tile +14.7 ps, top +9.4 ps | signoff_08 |
+| Hold at FF | >= 0 | tile +10.5 ps, top +2.1 ps | signoff_08 |
+| Worst flat slack across the levels | >= 0 | setup +9.4 ps at SS, hold +2.1 ps at FF | signoff_08 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, tile 28 checks, top 30 checks; `--release` passes at both | signoff_08 |
 | Throughput | 8 scores a cycle | 8000 a kcycle | bench test=workload |
 | Key blocks delivered in 120 cycles | 8 scores a cycle | 8000 a kcycle | bench test=keyrate |
-| Tile utilization | <= 58% | 56.7% | signoff_01 |
-| Tile outline | at most 8,660 um2 | 96.822 x 89.370 um, 8,653 um2 | signoff_01 |
-| Channels between tiles | <= 10 um | 8.022 um | signoff_01 |
-| Die outline | at most 119,300 um2, about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | signoff_01 |
+| Tile utilization | <= 58% | 56.7% | signoff_08 |
+| Tile outline | at most 8,660 um2 | 96.822 x 89.370 um, 8,653 um2 | signoff_08 |
+| Channels between tiles | <= 10 um | 8.022 um | signoff_08 |
+| Die outline | at most 119,300 um2, about 1.5 times taller than wide | 289.536 x 411.750 um, 119,216 um2, 1.42 | signoff_08 |
 | Cells | tile 26,000, top 19,000 (estimates) | tile 27,356, top 51,199 synthesized | first_synthesis |
-| Static IR drop | 1% tile, 2% top | tile 0.22%, top 1.73% | signoff_01, signoff_06 |
-| Power on the workload | estimate | top 185.8 mW (SRAMs from their views only) | signoff_06 |
-| SLVT share per level | <= 25% | tile 0.30%, top 0.38% | signoff_01 |
-| Reserved M7 tracks clear | no wire of the unit | clear | signoff_06 |
-| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top | 96.5 ps spread, tiles within 16.6 ps | signoff_06 |
-| Clock slew at TT | 60 ps | top 45.0 ps | signoff_06 |
-| Port register skew | 47.15 ps | 37.0 ps | signoff_06 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20 | signoff_06 |
-| Coverage | 90% of lines and branches | top 100% and 99.5% | signoff_01 |
-| Gate-level runs | every bench run on both netlists | 24 of 24 at each level | signoff_01 |
+| Static IR drop | 1% tile, 2% top | tile 0.23%, top 1.73% | signoff_08 |
+| Power on the workload | estimate | top 185.8 mW (SRAMs from their views only) | signoff_08 |
+| SLVT share per level | <= 25% | tile 0.30%, top 0.29% | signoff_08 |
+| Reserved M7 tracks clear | no wire of the unit | clear | signoff_08 |
+| Clock skew across the levels | <= 150 ps spread, tiles within 50 ps of the top | 76.3 ps spread, tiles within 17.7 ps | signoff_08 |
+| Clock slew at TT | 60 ps | top 43.3 ps | signoff_08 |
+| Port register skew | 47.15 ps | 47.0 ps (SS) | signoff_08 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20 | signoff_08 |
+| Coverage | 90% of lines and branches | top 100% and 99.5% | signoff_08 |
+| Gate-level runs | every bench run on both netlists | 24 of 24 at each level | signoff_08 |
 
 The top's own logic came out at 51,199 cells against the planned 19,000,
 mostly in the rotation path (about 36,000 cells, 11,700 flops of vector,
@@ -76,22 +71,32 @@ Closed:
   both levels.
 - The flow from RTL to GDS and the hand-off views of both levels, with
   every own check and its `-fails` target.
-- One clean `make signoff` that passed at both levels (signoff_06).
+- Two clean `make signoff` runs that passed at both levels: signoff_06,
+  and signoff_08, the build of release 1.1, on which `signoff run
+  --release` passed at both levels.
+- Status bit 5 (cache-read framing) is set within 4 cycles of the transfer
+  that breaks the rule (read_framing_01).
 - Two fresh clones build the same top through global routing
-  (repeat_01); the mirroring step is left out by default.
+  (repeat_01); the mirroring step is left out by default. signoff_08's
+  final DEF and netlist are byte for byte those of signoff_07's build.
 
 Open:
 
-- No clean `make signoff` of the head has run. Release 1.1 is not made,
-  and no hand-off manifest of a release build is committed.
+- The top's margins are small in release 1.1's build (signoff_08): hold
+  +2.1 ps at FF, the threshold-voltage swap's own target, and the port
+  registers of `clk` within 47.0 ps of their mean at SS against 47.15 ps.
+  The repair stage reads that spread higher than sign-off does (52.7 ps
+  at SS before its second round).
 - The cache-read stream's border registers stand up to 293.5 um from their
   pins (repeat_01's tree stage). `TOP_BORDER_REGISTERS=1` brings that to
   6.9 um, but with it the north band fills to 84 to 95% (hold buffers as
   much as the registers), and global routing then needed
   many more congestion iterations (top_route_04).
 - The top has closed by repeated rerouting: detailed routing has lost 30
-  to 34 ps of setup against global routing, and the routed repair stage
-  needed two rounds in every clean run, each with a whole-block route.
+  to 34 ps of setup against global routing, the routed repair stage
+  needed two rounds in every clean run, each with a whole-block route, and
+  the last of those routes took 30.8 ps of setup in signoff_07 and
+  signoff_08, which the threshold-voltage swap won back (8 cells).
 - The incremental route of the repair stage stops on a pin without access
   point (DRT-1231), so the stage routes the whole block by default. With
   `TOP_ECO_ROUTE=incremental` the repair now spaces its new cells from
@@ -107,8 +112,7 @@ Open:
   layers; the global-route estimate reads up to 24% less capacitance than
   extraction on M7 nets (route_gap_01, routed top -25.3 ps before repair).
   The estimate is not yet calibrated to the extraction.
-- Hold at FF was +4.4 ps at the top's sign-off (signoff_06), with about
-  11,000 hold buffers.
+- The top carries about 11,300 hold buffers (signoff_08's picture).
 - The tile's Liberty view reads 16 to 147 ps more setup into the tiles than
   flat timing at SS (handoff_01); flat timing is the reference there.
 - Three mutants survive, each with its reason (mutants_02).
